@@ -1,0 +1,464 @@
+Interface
+=========
+
+Shyok-FPK sees the shader front end through four valid/ready interfaces on
+the north edge and an AXI4-Lite register port on the west edge. This page
+gives every port, field and register, and the result wherever two requests
+meet on one location or resource. Every number that the testbench needs is
+stated here once.
+
+Conventions
+-----------
+
+All ports except the AXI4-Lite port are synchronous to the rising edge of
+``clk``. A transfer happens at a rising edge at which valid and ready (or a
+credit) are both sampled 1. Cycle *t* is the clock period that ends with edge
+*t*, so a transfer "in cycle *t*" is sampled at the end of that cycle.
+
+Each interface has two lanes. Lane 0 is older than lane 1, and lane 1 can be
+valid only when lane 0 is valid in the same cycle. A sender holds valid and
+data of both lanes until the transfer. Latencies are counted from the cycle of
+the input transfer to the first cycle in which the output's valid is 1, so a
+latency of 7 means that a quad accepted in cycle *t* can show its kill in
+cycle *t* + 7.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - ``clk``
+     - 1
+     - in
+     - Core clock, 850 MHz in ``func``, 100 MHz in ``shift``
+   * - ``rst_n``
+     - 1
+     - in
+     - Synchronous reset, active low, held for at least two cycles
+   * - ``reg_phase``
+     - 1
+     - out
+     - 1 in each ``clk`` cycle that ends with a rising edge of ``reg_clk``
+   * - ``qin_valid``
+     - 2
+     - in
+     - Quad-in lane valids
+   * - ``qin_data0``, ``qin_data1``
+     - 48 each
+     - in
+     - Quad of lane 0 and lane 1
+   * - ``qin_ready``
+     - 1
+     - out
+     - Both lanes can be accepted
+   * - ``kill_valid``
+     - 2
+     - out
+     - Kill-out lane valids
+   * - ``kill_data0``, ``kill_data1``
+     - 16 each
+     - out
+     - Kill of lane 0 and lane 1
+   * - ``kill_credit``
+     - 2
+     - in
+     - Each bit returns one kill credit
+   * - ``wb_valid``
+     - 2
+     - in
+     - Writeback request lane valids
+   * - ``wb_data0``, ``wb_data1``
+     - 32 each
+     - in
+     - Writeback request of lane 0 and lane 1
+   * - ``wb_ready``
+     - 1
+     - out
+     - Both lanes can be accepted
+   * - ``vd_valid``
+     - 2
+     - out
+     - Verdict lane valids
+   * - ``vd_data0``, ``vd_data1``
+     - 14 each
+     - out
+     - Verdict of lane 0 and lane 1
+   * - ``vd_ready``
+     - 1
+     - in
+     - The front end takes both verdict lanes
+   * - ``axi_*``
+     - 112 in all
+     - both
+     - AXI4-Lite slave, 12-bit address, 32-bit data, on ``reg_clk``
+   * - ``scan_en``, ``test_mode``
+     - 1 each
+     - in
+     - Scan shift enable and test mode
+   * - ``scan_in``, ``scan_out``
+     - 16 each
+     - in, out
+     - Scan chains
+
+``reg_clk`` is not a port. It is ``clk`` gated on every second cycle inside the
+block, and the AXI4-Lite master must run on the same clock, which it finds
+from ``reg_phase``.
+
+Quad-in
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 10:0
+     - ``age``
+     - Age tag. Increases by one, modulo 2,048, for every accepted quad, lane 0 first
+   * - 15:11
+     - ``qx``
+     - Quad column in the 64x64-pixel tile (0 to 31)
+   * - 20:16
+     - ``qy``
+     - Quad row in the tile (0 to 31)
+   * - 21
+     - ``buffer``
+     - Tile buffer (0 or 1)
+   * - 25:22
+     - ``coverage``
+     - Covered pixels. Bit 0 is (2qx, 2qy), bit 1 (2qx+1, 2qy), bit 2 (2qx, 2qy+1), bit 3 (2qx+1, 2qy+1)
+   * - 26
+     - ``tile_start``
+     - First quad of a new tile in ``buffer``
+   * - 47:27
+     - reserved
+     - Sent as zero and not read. They are kept for a later depth field
+
+A quad is sent to slice ``{qy[0], qx[1:0]}``. Within the slice its location is
+the tile buffer and the 7-bit index ``{qy[4:1], qx[4:2]}``.
+
+A quad can have no covered pixel. It is then claimed like any other quad,
+kills nothing and needs its writeback like any other quad.
+
+Kill-out
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 10:0
+     - ``age``
+     - Age tag of the victim quad
+   * - 14:11
+     - ``pixels``
+     - Pixels taken from the victim (never zero)
+   * - 15
+     - ``no_live``
+     - The victim has no live pixel left
+
+The block starts with 16 kill credits after reset, which is the size of the
+front end's kill buffer. Each kill sent takes one credit, and each bit of
+``kill_credit`` that is 1 at an edge returns one. The front end must not
+return more credits than kills it has received since reset. Kills use lane 0
+before lane 1. Credits returned while ``rst_n`` is 0 are ignored, and the
+count goes back to 16, because the front end's kill buffer is reset with the
+block.
+
+Writeback request
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 10:0
+     - ``age``
+     - Age tag of the quad being written back
+   * - 15:11
+     - ``qx``
+     - Quad column, as sent with the quad
+   * - 20:16
+     - ``qy``
+     - Quad row, as sent with the quad
+   * - 21
+     - ``buffer``
+     - Tile buffer, as sent with the quad
+   * - 31:22
+     - ``tag``
+     - Front end's own tag, returned with the verdict
+
+Verdict
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 3:0
+     - ``pixels``
+     - Pixels that the quad still owns, to be written
+   * - 13:4
+     - ``tag``
+     - ``tag`` of the writeback request
+
+Verdicts leave in the order of the requests: the verdict of lane 0 of a
+request cycle comes before that of lane 1, and both before those of later
+requests. Two verdicts can share one output cycle in either lane.
+
+Front end rules
+---------------
+
+The block relies on these rules, and the result is unspecified when one is
+broken.
+
+* Every accepted quad gets exactly one writeback request, in a later cycle
+  than the one in which the quad was accepted. A quad with no live pixel
+  left can skip shading, but still sends its writeback.
+* Fewer than 1,024 quads are outstanding, counted from the quad's acceptance
+  to the acceptance of its writeback request.
+* A tile buffer gets a ``tile_start`` quad only after every quad of that
+  buffer's previous tile has had its writeback request accepted.
+* Each slice can hold ``INFLIGHT_ENTRIES`` claimed quads (128 in this
+  release). The front end can exceed that, but the slice then holds the
+  next quad in its intake queue until a writeback frees an entry, which can
+  stop ``qin_ready``.
+
+Ownership
+---------
+
+The function is defined by a sequential model, which the reference model in
+``model/`` implements. Events are taken in this order: cycle by cycle, first
+the accepted quads (lane 0, then lane 1), then the accepted writeback
+requests (lane 0, then lane 1).
+
+The model keeps, for each tile buffer and each of the 1,024 quad locations,
+the age tag last written for each pixel (or none), and for each outstanding
+quad its live pixels.
+
+A quad *C* with ``tile_start`` first removes the tags of every location of
+its buffer. Then the covered pixels of *C*'s location that hold a tag are
+grouped by tag. For each group, the victim *V* is the outstanding quad with
+that age at that location, if there is one, and the pixels taken from it are
+those of the group that are live in *V*. Then *C*'s age is written into every
+pixel it covers, its live pixels are its coverage, and it becomes outstanding.
+
+Each victim that loses at least one pixel gives one kill: *V*'s age, the
+pixels taken, and ``no_live`` set when *V* has no live pixel left. One claim
+can kill up to four quads. Its kills are sent in the order of the lowest pixel
+of each group, and the kills of an older quad come before those of a younger
+one.
+
+A tag can be stale: its quad has had its writeback, and its age may since
+have come round again. Such a tag never takes a pixel, because an outstanding
+quad with the same age at the same location does not have that pixel live.
+
+A writeback request for *Q* gives the verdict *Q*'s live pixels at that point,
+and *Q* stops being outstanding. A writeback request for a quad that is not
+outstanding gives the verdict 0.
+
+Because of this order, a verdict includes the effect of every quad accepted
+in the same cycle as the writeback request or before it, whether or not that
+quad has already been claimed in its slice.
+
+The kill of victim *V* by claimer *C* is dropped in one case. If *V*'s
+writeback request was accepted in the same cycle as *C* or later, the
+writeback can reach *V*'s slice before *C*'s claim does, and then the kill is
+not sent. When *V*'s writeback request was accepted before *C*, there is no
+kill in the model either. A kill that is sent never names a pixel that *V*'s
+verdict returned, so the front end can drop any kill for a quad whose verdict
+it has already received.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Quads to one location in consecutive cycles, or every cycle
+     - Claimed in order. Each quad kills the previous owners of the pixels it covers
+   * - Both lanes to one location in one cycle
+     - Lane 0 is claimed first, and lane 1 can kill lane 0
+   * - Both lanes to one slice in one cycle
+     - Both are accepted. The slice claims lane 0 one cycle before lane 1
+   * - A writeback request in the same cycle as a quad to the same location
+     - The quad counts as earlier, so the verdict leaves out the pixels that the quad covers
+   * - A writeback request for a quad still waiting to be claimed
+     - The verdict is the quad's coverage less the pixels covered by later quads accepted so far. The quad is claimed later, kills as usual, and holds no in-flight entry
+   * - A writeback request and a kill of the same quad
+     - The kill may be dropped (see Ownership). Kill-out and verdict order is free between them
+   * - Two writeback requests in one cycle to one slice
+     - Both are answered in the same cycle
+   * - Kill credits at zero
+     - Kills wait in the slices. Quads back up to ``qin_ready``. Writebacks and verdicts go on
+   * - ``vd_ready`` at 0
+     - Verdicts wait in the block, and ``wb_ready`` falls before any would be lost
+   * - In-flight table full in one slice
+     - Quads for that slice wait in its intake queue. Writebacks go on, and free entries
+   * - ``tile_start`` on both lanes, or on lane 1 after a quad in lane 0
+     - Each is handled in its place in the order
+   * - AXI4-Lite read and write of one register at one ``reg_clk`` edge
+     - The read returns the value from before the write
+
+Latency and throughput
+----------------------
+
+Without contention, a kill leaves 7 cycles after its claiming quad was
+accepted, and a verdict 4 cycles after its writeback request. The
+specification's bounds are 9 and 6 cycles. Contention adds cycles: more than
+two kills in one cycle, two quads for one slice in one cycle, a full intake
+queue, missing kill credits or a stalled verdict port.
+
+With addresses spread evenly over the slices and at most two kills per cycle
+on average, the block accepts two quads and two writeback requests in every
+cycle.
+
+Reset
+-----
+
+``rst_n`` resets both clocks' logic. There is no reset of one clock alone.
+``qin_ready`` and ``wb_ready`` are 0 in every cycle in which ``rst_n`` is 0,
+including the first, because they are gated by the pin itself. They rise
+again a fixed number of cycles after ``rst_n`` returns to 1, once the
+deepest register in the slices has left reset. The AXI4-Lite ready outputs
+come from ``reg_clk`` registers that are reset at the first ``reg_clk`` edge
+at which ``rst_n`` is 0, and, as AXI4-Lite requires, the master keeps its
+valid outputs at 0 during reset. ``kill_valid`` and ``vd_valid`` are 0 from
+the cycle after ``rst_n`` is first sampled 0.
+
+A reset in mid-traffic drops every quad, kill, writeback and verdict inside
+the block. Owner tags, tile buffers and the kill credit count start afresh.
+
+Registers
+---------
+
+The AXI4-Lite slave decodes address bits 11:2. Address bits 1:0 and
+``axi_awprot`` and ``axi_arprot`` are not read, because every register is a
+32-bit word with no protection level. An access to an address not in the
+table returns SLVERR (2), a read of it returns 0, and a write to it changes
+nothing. Every other access returns OKAY (0). A write to a read-only
+register changes nothing. ``axi_wstrb`` selects the bytes written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4650_4B01
+     - Block identity and version
+   * - 0x004
+     - ``CONFIG``
+     - RO
+     - see fields
+     - [7:0] in-flight entries per slice, [11:8] slices (8), [20:16] kill credits (16)
+   * - 0x008
+     - ``CONTROL``
+     - RW
+     - 0x0000_0001
+     - [0] counters run. Writing 1 to [1] clears the three counters and reads back 0
+   * - 0x00C
+     - ``STATUS``
+     - RO
+     - 0x0000_0010
+     - [4:0] kill credits held by the block now
+   * - 0x010
+     - ``QUAD_COUNT``
+     - RO
+     - 0
+     - Accepted quads, modulo 2\ :sup:`32`
+   * - 0x014
+     - ``KILL_COUNT``
+     - RO
+     - 0
+     - Kills sent, modulo 2\ :sup:`32`
+   * - 0x018
+     - ``VERDICT_COUNT``
+     - RO
+     - 0
+     - Verdicts sent, modulo 2\ :sup:`32`
+   * - 0x01C
+     - ``SCRATCH``
+     - RW
+     - 0
+     - Free for software
+
+Counters count while ``CONTROL[0]`` is 1. A counter read returns the count at
+the ``reg_clk`` edge that accepts the read address. A clear at an edge wins
+over a count at that edge.
+
+The slave takes a write address and its data in any order, in one cycle or
+in different cycles. It performs the write at the first ``reg_clk`` edge at
+which it holds both, and raises ``axi_bvalid`` after that edge. It takes a
+new write address or data only after the response of the previous write has
+been accepted. A read raises ``axi_rvalid`` after the edge that accepts its
+address, and the next read address is taken after that response has been
+accepted. ``axi_bvalid`` and ``axi_rvalid`` hold, with their data, until the
+handshake.
+
+AXI4-Lite ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+   * - ``axi_awvalid``, ``axi_awready``
+     - 1, 1
+     - in, out
+   * - ``axi_awaddr``, ``axi_awprot``
+     - 12, 3
+     - in
+   * - ``axi_wvalid``, ``axi_wready``
+     - 1, 1
+     - in, out
+   * - ``axi_wdata``, ``axi_wstrb``
+     - 32, 4
+     - in
+   * - ``axi_bvalid``, ``axi_bready``
+     - 1, 1
+     - out, in
+   * - ``axi_bresp``
+     - 2
+     - out
+   * - ``axi_arvalid``, ``axi_arready``
+     - 1, 1
+     - in, out
+   * - ``axi_araddr``, ``axi_arprot``
+     - 12, 3
+     - in
+   * - ``axi_rvalid``, ``axi_rready``
+     - 1, 1
+     - out, in
+   * - ``axi_rdata``, ``axi_rresp``
+     - 32, 2
+     - out
+
+Scan
+----
+
+In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and every clock gate is
+open, so ``reg_clk`` equals ``clk``. Chain *i* runs from ``scan_in[i]`` to
+``scan_out[i]`` and passes through one chain of slice ``i / 2``. The scan
+flip-flops of ASAP7 give the inverted data at their output, so a chain can
+invert. The chain lengths and inversions are listed with the layout.
