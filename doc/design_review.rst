@@ -1,0 +1,128 @@
+Design review
+=============
+
+Before design work started, the plan was reviewed against the requirements
+by readers who had no part in it. They worked concrete cases through it and
+reported only faults that they could show. The plan was then fixed as below,
+and the Specification describes the fixed plan. Later changes to the
+architecture get the same review.
+
+Bench runs are named by their ``+test`` argument. The Murphi models
+``fpk_messages`` and ``fpk_pipeline`` run with ``make model``. Layout checks
+are the project's own scripts.
+
+Findings of the review
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Quads N and N+1 go to word L one cycle apart. N writes L at the edge that captures N+1's read address, so N+1 reads L from before N. The forward compared N+1 with the pending-write register, which still held N-1, so for L, M, L nothing was forwarded and N was never killed.
+     - Serious
+     - Stage A compares with the address of the quad in stage B, and stage B forwards from the pending-write register loaded at the edge of the read. The macro model returns the old word on a read during a write.
+     - ``same_location`` (L-L-L, L-M-L, both lanes to L, L every cycle), an assertion on the forward select, ``fpk_pipeline``
+   * - DR-2
+     - Quad 100 owns pixel P and retires, and 1,600 quads later quad 1,700 covers P. The modulo compare called tag 100 the younger, so quad 1,700 claimed nothing. A tile start that reached one slice only made such stale tags common.
+     - Serious
+     - The incoming quad always takes its covered pixels. Old tags are only kill candidates, which the in-flight table confirms by age, location and live pixels. A tile start goes to all eight slices in order and clears a valid bit per word and buffer.
+     - ``age_wrap``, ``fpk_pipeline``
+   * - DR-3
+     - ``vd_valid`` is 1 and ``vd_ready`` 0 in one cycle, but the registered ready still shows the previous 1, so the verdict is overwritten, or repeated if the block waits for the copy. AXI B and R could not hold VALID until the handshake.
+     - Serious
+     - ``vd_ready``, ``axi_bready`` and ``axi_rready`` drive their output registers' load enables, with 671 ps and 1,137 ps left after the budgets.
+     - ``ready_stalls``, ``registers``, protocol assertions that VALID holds and each transfer is seen once
+   * - DR-4
+     - With every port registered and every flip-flop scanned, the ``scan_en`` register loads chain data at the first shift edge, and a 0 there captures functional data at the next. A scanned ``test_mode`` toggles the clock gates' test enables during shift.
+     - Serious
+     - ``clk``, ``scan_en`` and ``test_mode`` reach their loads through buffers only. Case analysis holds them in ``func``, and ``scan_en`` is timed at 10 ns in ``shift``.
+     - Scan shift simulation through every chain on the routed netlists
+   * - DR-5
+     - Slice A's table is full, so quad Q waits in the intake queue while it is shaded, and its writeback arrives. The checker matched Q's own coverage and answered 0, and Q's later claim took an entry that nothing frees, until the table stayed full.
+     - Serious
+     - The checker compares only with younger quads ahead of the claim. A quad written back before its claim is marked, and its claim allocates no entry.
+     - ``table_full``, deadlock check in ``fpk_pipeline``
+   * - DR-6
+     - With one record per slice per cycle, the two oldest records sit in one slice in one adjacent pair out of eight, giving 1.875 quads per cycle. Kill counts repeating 3, 0, 0, 0 retired four quads in three cycles.
+     - Serious
+     - Each slice presents two claim records and two verdicts per cycle. The merge retires up to four records per cycle with at most two kills, and the in-flight table has two lookup ports.
+     - ``workload`` (``sustained_quads_per_cycle``), ``uneven_kills``
+   * - DR-7
+     - P owns pixel 0 of L, Q (accepted in cycle 0) covers it, and P's writeback is accepted in cycle 2. In cycle 4 the checker retires P while the confirm step still sees P live, so kill-out carries a kill of P after P's empty verdict.
+     - Serious
+     - A retire wins over a confirm for the same entry in the same cycle. The Interface document states the order between kill-out and verdict and the front end's rule for a late kill.
+     - ``kill_vs_verdict``, order check in ``fpk_messages``
+   * - DR-8
+     - 19,200 cells (3,000 um2) and 936 um2 of macros fill 76 x 98 um at 52.8% at synthesis. Hold buffers on the 568 macro inputs, taps and 8 to 24% growth to routing bring that to 57 to 65%.
+     - Serious
+     - The core is sized for the routed area, about 82 x 106 um, and utilization is held on the routed layout. The top grows to about 390 x 242 um.
+     - Utilization and outline check on each level's final layout
+   * - DR-9
+     - ``rst_n`` falls in cycle 0 but ``qin_ready`` is still 1 in cycles 0 to 2, so a quad is accepted into a register being reset. At release ``qin_ready`` rose while back-row slices were still in reset, and a one-cycle reset between ``reg_clk`` edges never reset the register file.
+     - Serious
+     - Ready outputs are 0 from the first cycle of reset and rise only after the deepest register leaves it. Reset lasts at least two core cycles.
+     - ``reset`` (mid-traffic, and an access on every port in the first cycle after reset)
+   * - DR-10
+     - Two 28 um macros stack to 56 um, but half the core was 49 um, so the stacks did not fit the south half.
+     - Minor
+     - The stacks stand against the south edge, and the logic band above them is sized from what is left.
+     - Floorplan check (keep-outs, macro orientation) on the placed slice
+   * - DR-11
+     - The gate passes one ``clk`` pulse in two, 588 ps high. A ``-divide_by 2`` clock times its pulse width as 1,176 ps.
+     - Minor
+     - ``reg_clk`` is created on the gate's output with ``-edges {1 2 5}``.
+     - Sign-off pulse width and setup in ``func``, ``registers``
+   * - DR-12
+     - The kit's slow-to-typical cell ratio is about 1.45, so the usual 10% derate on the typical-only macro view was far too small.
+     - Minor
+     - The constraints derate the macro by the measured ratio, and figures that rest on it are marked as estimates.
+     - Sign-off constraint check (derate on typical-only instances), slice setup at the slow corner
+   * - DR-13
+     - The claim loop was given 850 ps, leaving out OCV and the hold buffers on the macro's write inputs.
+     - Minor
+     - The budget is restated as about 700 ps.
+     - Slice setup at the slow corner from the macros' ``rclk``
+   * - DR-14
+     - After a reset in mid-traffic, kills that the front end had not yet read would return credits beyond its buffer.
+     - Minor
+     - The kill-out receiver is reset with the block.
+     - ``kill_credits``, ``reset``
+
+Found while writing the specification
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-15
+     - ``qin_ready`` is gated by ``rst_n`` itself, which makes a path from the west pin to the north pin in one cycle. The plan set no budget for ``rst_n``, and at 60% of the period (706 ps), 1,176 − 35 − 706 − 530 leaves −95 ps for that path.
+     - Minor
+     - ``rst_n`` has an input delay of 353 ps (30%), which leaves 258 ps for a route of at most about 510 um, estimated at 205 ps.
+     - Sign-off setup in ``func`` on the paths from ``rst_n`` to ``qin_ready`` and ``wb_ready``
+   * - DR-16
+     - If the phase register is reset like the others, the gate stays closed for the whole reset and the register file is never reset. If it has no reset, the four-state simulation keeps ``reg_clk`` and the AXI outputs unknown.
+     - Serious
+     - The phase register is set to 1 while the reset is held, so ``reg_clk`` follows ``clk`` during reset and its phase after reset is fixed.
+     - ``reset``, ``registers``, four-state simulation after reset
+   * - DR-17
+     - The 12 um channels between slice columns hold rows shorter than 14 um beside a macro, which get no tap cells. A repeater placed there breaks the tap rule.
+     - Minor
+     - The column channels are blocked for placement. Repeaters stand in the channel between the rows, the north strip and the west column.
+     - Floorplan check (keep-outs), sign-off tap check on the placed top
+   * - DR-18
+     - With 12 um between the rows and slice outlines of 108.16 um (the core plus its 1.08 um margin), the top needs 247.4 um, so the planned 242 um cannot hold both rows.
+     - Minor
+     - The channel between the rows takes what is left, about 6.6 um. The column channels keep 12 um.
+     - Utilization and outline check on the top's final layout

@@ -1,0 +1,999 @@
+Specification
+=============
+
+Shyok-FPK is the forward pixel kill unit of one shader core. Opaque quads
+that have passed early depth arrive two per cycle. Each quad claims the owner
+tags of the four pixels it covers, and an older quad that loses pixels is
+killed, so the shader front end can drop it before it is shaded. When a
+shaded quad later asks to write back, the block answers with the pixels the
+quad still owns. The block runs at 850 MHz on ASAP7 and is one hardened top
+(``fpk_top``) holding eight copies of one hardened slice (``fpk_slice``).
+
+The owner tags were planned in two 128x64 macros per slice. That shape has
+been withdrawn from the memory release, so each slice now keeps its tags in
+four ``fakeregfile_64x64`` macros, 32 in all, with the same 131,072 bits.
+
+The ports, fields, registers and the result of every collision are fixed in
+the Interface document. The slice's ports and fields are fixed in the Slice
+partition document. This specification says how the block meets them.
+
+Targets
+-------
+
+These are the specification's limits. They hold at the slow corner (SS,
+0.63 V, 100 C) with 5% OCV, and hold is also checked at the fast corner (FF,
+0.77 V, 0 C).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - Core clock ``clk``
+     - 850 MHz (1,176 ps)
+   * - Register clock ``reg_clk``
+     - 425 MHz (2,352 ps), gated from ``clk``
+   * - Scan shift clock
+     - 100 MHz (10 ns) on ``clk``
+   * - Clock uncertainty
+     - 35 ps setup, 8 ps hold
+   * - Sustained throughput
+     - 2 quads per cycle (1.7 Gquads/s), addresses spread evenly over the slices
+   * - Quad-in to kill-out, without contention
+     - at most 9 cycles
+   * - Writeback request to verdict, without contention
+     - at most 6 cycles
+   * - SLVT cells
+     - at most 28% of cells
+   * - Slice utilization
+     - 53% routed, outline about 1.3:1
+   * - Top outline
+     - about 1.6:1, long side north, channels between slices at most 12 um
+   * - Routing layers
+     - slice to M5, top to M7, M8 and M9 for power
+   * - Static IR drop
+     - at most 2% per rail over both levels, 2.0 mW assumed per macro
+
+Units
+-----
+
+The top receives quads and writeback requests, sends each to the slice that
+owns its location, and puts the slices' answers back in order. A slice owns
+one eighth of the quad locations of both tile buffers and answers for them
+alone. It never needs to know what the other slices are doing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Job
+   * - top
+     - ``fpk_quad_dist``
+     - Quad-in registers, slice select, per-slice intake credits, ``qin_ready``
+   * - top
+     - ``fpk_kill_merge``
+     - Merges the slices' claim records in acceptance order, kill credit counter
+   * - top
+     - ``fpk_wb_order``
+     - Sends writeback lookups to their slices, returns verdicts in request order
+   * - top
+     - ``fpk_regs``
+     - AXI4-Lite slave and register file on ``reg_clk``
+   * - top
+     - ``fpk_clock_reset``
+     - ``reg_clk`` gate, ``reg_phase``, reset pipeline, test controls
+   * - slice
+     - ``fpk_intake``
+     - Intake queue, two writes and one read a cycle, bypassed when empty
+   * - slice
+     - ``fpk_claim``
+     - Ownership claim pipeline around four ``fpk_owner_ram`` banks
+   * - slice
+     - ``fpk_inflight``
+     - In-flight quad table with ``INFLIGHT_ENTRIES`` entries
+   * - slice
+     - ``fpk_wb_check``
+     - Writeback checker, which also sees quads and kills still in the claim pipeline
+   * - slice
+     - ``fpk_kill_queue``
+     - Confirmed kill items on their way to the top
+   * - both
+     - ``fpk_owner_ram``, ``fpk_clock_gate``
+     - Wrappers around ``fakeregfile_64x64`` and the kit's integrated clock gate
+
+A quad goes to slice ``{qy[0], qx[1:0]}``, so neighbouring quads land in
+different slices. ``fpk_quad_dist`` writes the slice number of every accepted
+quad into an order queue. Each slice returns one claim record per quad, in
+the order it received them, and ``fpk_kill_merge`` takes the records in the
+order queue's order. Because quads are accepted in age order, this puts the
+kills in age order without any slice comparing ages with another.
+``fpk_wb_order`` does the same for verdicts. A quad with ``tile_start`` is
+sent to all eight slices in its place in the order, so that every slice moves
+to the new tile at the same point. The copies for the seven other slices
+carry ``home`` at 0.
+
+Pipeline
+--------
+
+Edges are counted from the handshake. Edge 1 is the clock edge at which a
+quad or a writeback request is accepted, and the table gives the register
+that each later edge loads when nothing contends. An output register loaded
+at edge *n* shows its valid in the cycle that ends with edge *n* + 1, so the
+kill leaves 7 cycles after its quad and the verdict 4 cycles after its
+request, as the Interface document states under Latency and throughput.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Kill path
+     - Verdict path
+   * - 1
+     - Quad-in register
+     - Writeback register
+   * - 2
+     - Slice input register
+     - Slice input register
+   * - 3
+     - Claim stage A register, macro read address
+     - Slice output register (verdict pixels)
+   * - 4
+     - Claim stage B register, macro write, pending-write register
+     - Verdict register
+   * - 5
+     - Slice output register (confirmed kill items)
+     -
+   * - 6
+     - The slice's item queue in the top
+     -
+   * - 7
+     - Kill-out register
+     -
+
+The bounds are 9 and 6 cycles, so each path keeps two cycles in hand. Those
+cycles are for contention only. No stage is added to absorb a timing problem.
+
+In the cycle before edge 2 the top decodes the slice and drives the long wire
+to it. The intake queue is bypassed when empty, so a quad that finds its
+slice idle goes from the slice input register straight into stage A.
+
+Claim stage A works out the bank, the word address and the forwarding
+selects, and presents the read address to the macro, which captures it at
+edge 3. Stage B receives the old owner word 218 ps (typical) after edge 3,
+selects the bank, applies the forward, and groups the old owners' pixels by
+age into kill candidates. At edge 4 the macro writes the quad's own age into
+the pixels it covers, and the pending-write register keeps a copy of that
+write.
+
+Between edges 4 and 5 the in-flight table confirms each candidate against a
+live entry with that age, that location and those pixels, clears the pixels
+from the victim's live mask and builds the claim record. The record leaves
+the slice at edge 5 as one to four kill items, and edge 6 writes them into
+the slice's item queue in the top. In the cycle before edge 7 the merge walks
+the four oldest records in the order queue's order, across all eight slices,
+and edge 7 loads the kill-out register.
+
+On the verdict path the slice looks the request up in the in-flight table in
+the cycle before edge 3. The answer is masked with every quad that is younger than
+the one written back, was accepted no later than the request and has not yet
+reached the table (in the slice input register, the intake queue, stages A
+and B and the confirm step). The lookup retires the entry. ``fpk_wb_order`` then lines the two
+lanes up in request order into the verdict register at edge 4.
+
+Claim forwarding
+~~~~~~~~~~~~~~~~
+
+A quad to the same location can arrive in every cycle. The macro captures a
+quad's read address at the same edge at which it captures the previous
+quad's write, and our macro model returns the word from before that write.
+A read is therefore stale by exactly one write, and only by the write of the
+quad directly ahead of it in stage B.
+
+Stage A compares the incoming word address with the address of the quad now
+in stage B and registers the result per pixel. In stage B the pending-write
+register, loaded at the edge of the read, replaces the macro's data for the
+pixels it wrote. A write two quads back has already landed in the macro. The
+bank select and the forward select both come from stage A registers, so only
+the macro's data arrives late in stage B.
+
+Take quads N and N+1 to location L, one cycle apart or in both lanes of one
+cycle. N writes L at the edge where N+1's read address is captured, so N+1
+reads L as it was before N. The stage A compare hits, and stage B replaces
+the pixels that N wrote with N's age. N+1 therefore kills N for those
+pixels. For the sequence L, M, L the compare of the second L quad is against
+M and misses, and the macro already holds the first quad's write.
+
+Ownership and stale tags
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slice claims its quads in acceptance order, which is age order, so the
+incoming quad always takes every pixel it covers. The old owner tags are only
+kill candidates, and stage B compares the old tags with each other (never
+with the incoming age) to group the pixels of one victim into one kill.
+
+A tag can be stale. Its quad may have been written back long ago, and its
+age may since have come round again, because ages wrap at 2,048. The
+in-flight table rejects such a tag, since no live entry at that location has
+that age with that pixel live. The front end keeps fewer than 1,024 ages
+outstanding, and live entries are the only ones compared by age.
+
+A tile start must not leave the previous tile's tags behind. Each slice keeps
+a valid bit for each word and tile buffer, 256 in all, and a tile start
+clears the 128 bits of its buffer in one cycle. A word whose valid bit is 0
+gives no candidates, and the first write to it in the new tile writes all
+four pixels, marking those the quad does not cover as having no owner.
+
+Writeback checker
+~~~~~~~~~~~~~~~~~
+
+A verdict reflects every quad accepted before its writeback request or in the
+same cycle. A writeback can arrive before its own quad has been claimed,
+because the slice's table was full or kill credits ran out. The checker then
+answers with the quad's coverage less the pixels of younger quads ahead of
+the claim, and marks the waiting quad. When that quad is claimed it kills as
+usual but allocates no in-flight entry, because nothing would ever free it.
+
+A writeback that retires an entry wins over a kill confirmed for the same
+entry in the same cycle. The kill is then dropped, which the Interface
+document allows under Ownership. A kill that does leave never names a pixel
+that the victim's verdict returned, so the front end can drop a kill for a
+quad whose verdict it already has.
+
+Throughput
+----------
+
+The front end offers up to 2 quads per cycle. With addresses spread evenly,
+each slice sees a quarter of a quad per cycle, and its claim pipeline takes
+one per cycle, so the slices have a factor of four in hand. Both lanes go to
+the same slice in one cycle out of eight on average. The intake queue absorbs
+this, and the slice claims lane 1 one cycle after lane 0.
+
+The merge is the narrow point. A slice presents up to two kill items per
+cycle, which is two claim records when neither holds more than one kill. The
+merge retires up to four records per cycle with at most two kills. Empty
+records cost no kill slot. The following cases show why each limit is set
+where it is.
+
+* With one record per slice per cycle, the two oldest records sit in one
+  slice in one adjacent pair out of eight, and the merge retires only one
+  quad then. The rate falls to 1.875 quads per cycle.
+* Kill counts repeating 3, 0, 0, 0 average 0.75 kills per quad. Retiring two
+  records per cycle gives four quads in three cycles. Retiring four records
+  with two kills keeps the rate at 2 quads per cycle.
+* Two kills per cycle is the kill-out port's width, so a workload that
+  averages more than two kills per cycle is limited by the port itself.
+
+Verdicts need no such rule. Each slice's in-flight table has two lookup
+ports and answers a lookup in one cycle whatever else it is doing, so the two
+verdicts of a request cycle come back together and in order.
+
+Back-pressure
+~~~~~~~~~~~~~
+
+Three things can stop the flow: a full in-flight table, missing kill credits
+and a stalled verdict port. Each backs up to ``qin_ready`` or ``wb_ready``
+without losing a transfer. Writebacks never wait for quads, so a writeback
+that frees an entry always gets through.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Queue
+     - Size
+     - Reason
+   * - Intake queue per slice (``INTAKE_DEPTH``)
+     - 8
+     - ``qin_ready`` is registered, so two quad pairs can arrive before it falls, all to one slice. The rest covers the return of the slice's quad credit.
+   * - Kill items per slice in the top (``KILL_ITEM_DEPTH``)
+     - 8
+     - An item credit takes about four cycles to return to the slice, at up to two items per cycle
+   * - Kill credits (``KILL_CREDITS``)
+     - 16
+     - The front end's kill buffer. At two kills per cycle, 16 credits cover a return loop of 8 cycles.
+   * - Verdicts held in the top
+     - at least 8
+     - ``wb_ready`` is registered and a verdict takes four cycles, so four request cycles of two verdicts each can be past ``wb_ready`` when ``vd_ready`` falls
+
+The block takes about three cycles of the kill credit loop (its output and
+input registers and the counter). A front end that returns a credit within
+five cycles of taking the kill never holds the kill port below two kills per
+cycle.
+
+Memories
+--------
+
+Each slice holds 256 owner words of 64 bits, 128 quad locations for each of
+the two tile buffers. A word holds the four pixels of one quad, and the
+macro's bit mask lets a claim write only the pixels it covers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of pixel *p* (0 to 3)
+     - Field
+   * - 16\ *p* + 10 to 16\ *p*
+     - Age of the pixel's owner
+   * - 16\ *p* + 11
+     - The pixel has an owner in this tile
+   * - 16\ *p* + 15 to 16\ *p* + 12
+     - Unused, written as 0
+
+The 7-bit location index within the slice is ``{qy[4:1], qx[4:2]}``. The
+bank is ``{buffer, index[6]}`` and the word address in the bank is
+``index[5:0]``, so each macro holds 64 words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``fakeregfile_64x64``
+     - Value
+   * - Organization
+     - 64 words of 64 bits, one read port and one write port with a bit mask
+   * - Size
+     - 8.36 x 28 um
+   * - Signal pins
+     - all on the west edge, on M4 (142 inputs besides ``rclk`` and ``wclk``, 64 outputs)
+   * - Supply pins
+     - M4
+   * - Read access (``rclk`` to ``rdata_out``)
+     - 218 ps, typical view only
+   * - Setup and hold of the inputs
+     - 50 ps each, typical view only
+   * - Read during write to one word at one edge
+     - Returns the old word
+   * - Power
+     - 2.0 mW assumed
+
+Both macro clocks are ``clk``. The kit's Verilog model of this macro has the
+wrong ports, so the project has its own model with the LEF's pins and the
+read-during-write result above.
+
+The project's technology set-up makes a run-time copy of the kit's macro list
+without ``fakeregfile_128x64``. Synthesis and the layout read only that copy,
+so RTL that names the withdrawn shape fails synthesis, and no netlist or DEF
+can contain it.
+
+Claim stage timing
+~~~~~~~~~~~~~~~~~~
+
+Stage B starts at the macro's ``rclk`` and is the tightest path of the slice.
+The macro has only a typical view, so the constraints derate it by the kit's
+slow-to-typical ratio for standard cells, which is well above the 10% that a
+typical-only view needs at least. The technology set-up measures the ratio
+from the kit's Liberty as the median over the standard-cell arcs, 1.44 from
+typical to slow and 0.74 from typical to fast.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Clock period
+     - 1,176
+   * - Setup uncertainty
+     - −35
+   * - OCV, 5% of the remaining path
+     - −54
+   * - Macro read access, 218 ps typical derated by 1.44
+     - −314
+   * - Setup at the end of the path (the macro's, which covers a flip-flop's)
+     - −50
+   * - Left for the bank mux, forward, victim grouping and wires
+     - about 720
+
+We plan with about 700 ps for that logic, which leaves a little for hold
+buffers that end up on the path. The write word and mask depend only on the
+incoming quad and the word's valid bit, never on the read, so the RTL builds
+them from stage A registers. This keeps the
+write inputs' hold buffers (about five per input, for the macro's 50 ps hold
+at every corner) off the read path. The two macro stacks stand on either side
+of the claim logic to keep the 256 read-data wires short.
+
+These figures rest on the typical-only macro view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage B figure (slow corner, routed slice)
+     - Value
+   * - Worst setup slack from a macro ``rclk``
+     - to be measured
+   * - Logic and wire delay on that path
+     - to be measured
+
+In-flight table size
+~~~~~~~~~~~~~~~~~~~~
+
+``INFLIGHT_ENTRIES`` sets how many claimed quads a slice can hold until their
+writebacks. The accepted range is 96 to 128, and the plan is 128. The front
+end keeps fewer than 1,024 quads outstanding, which is fewer than 128 per
+slice on average, so 128 entries fill only when the spread is uneven.
+With 96 entries a slice fills once more than 768 quads are outstanding in
+all, which at 2 quads per cycle is a shading latency above 384 cycles, and
+``qin_ready`` then stalls.
+
+An entry holds the age (11 bits), the location (8 bits), the live pixels (4)
+and a valid bit, 24 flip-flops. Three ports compare all entries (two
+writeback lookups and the kill confirm). At 128 entries the table holds about
+3,100 of the slice's estimated 4,200 flip-flops, so it decides the slice's
+area. We keep 128 if the first synthesis leaves the slice within the area
+estimate in the Floorplan section below. Otherwise we reduce the size in
+steps of 16, not below 96. The size is reported in ``CONFIG[7:0]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - First synthesis of ``fpk_slice``
+     - Value
+   * - Cells, ``INFLIGHT_ENTRIES`` = 128
+     - to be measured
+   * - Standard-cell area, ``INFLIGHT_ENTRIES`` = 128
+     - to be measured
+   * - Share of ``fpk_inflight`` in that area
+     - to be measured
+   * - ``INFLIGHT_ENTRIES`` chosen
+     - 128 until the count above is in
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Frequency
+     - Use
+   * - ``clk``
+     - port, west edge
+     - 850 MHz in ``func``, 100 MHz in ``shift``
+     - everything except the register port
+   * - ``reg_clk``
+     - integrated clock gate on ``clk`` in ``fpk_clock_reset``
+     - 425 MHz
+     - AXI4-Lite slave and register file
+
+``reg_clk`` is made by gating ``clk``, not by dividing it. A phase register
+toggles on every ``clk`` edge and enables the gate, which therefore passes
+one ``clk`` pulse in two. The pulse keeps ``clk``'s high time, so ``reg_clk``
+is high for 588 ps and low for 1,764 ps. The constraints create it on the
+gate's output pin with ``-edges {1 2 5}`` (the first rise, first fall and
+third rise of ``clk``). A ``-divide_by 2`` clock would claim a 1,176 ps high
+time and would time pulse width wrongly.
+
+The output ``reg_phase`` is a copy of the phase register. It is 1 in the
+``clk`` cycle that ends with a rising edge of ``reg_clk``, which lets a master
+outside the block find the register clock's edges.
+
+::
+
+   time (ps)  0       1176    2352    3528    4704
+   clk        ----____----____----____----____----
+   reg_phase  ________--------________--------____
+   reg_clk    ----____________----____________----
+
+Both clocks come from one source and one tree, so they form one domain and
+the block has no asynchronous crossing. A path from a ``clk`` register to a
+``reg_clk`` register, or back, has one core cycle. The gate's enable is timed
+by the clock gating check at the gate.
+
+Every clock gate takes ``test_mode`` on its test enable, so in test every
+gate is open and ``reg_clk`` equals ``clk``, in shift and capture alike.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``scan_en``
+     - ``test_mode``
+     - ``reg_clk``
+   * - ``func``
+     - 1,176 ps
+     - 0, case analysis
+     - 0, case analysis
+     - 2,352 ps
+   * - ``shift``
+     - 10 ns
+     - timed input
+     - 1, case analysis
+     - equals ``clk``
+
+``clk``, ``scan_en`` and ``test_mode`` reach their loads through buffers only
+and never pass a flip-flop. A scanned copy of ``scan_en`` would load chain
+data on the first shift edge and could leave shift on the next one. In
+``shift`` the constraints leave ``scan_en`` free, so its buffer tree is timed
+at 10 ns and the shift paths get hold repair.
+
+Reset
+-----
+
+There is one reset, ``rst_n``, for both clocks. It is synchronous to
+``clk``, active low and held for at least two core cycles. Neither clock's
+logic can be reset alone. A reset of the block always resets the register
+file too, so ``CONTROL``, ``SCRATCH`` and the counters return to their reset
+values with the pixel pipeline. Flip-flops have no asynchronous reset,
+because no scan flip-flop of the kit has one.
+
+``rst_n`` is registered at the west edge. That register feeds a second one
+for each top unit and each slice, and each slice registers its copy again at
+its port before its logic sees it. A few loads take the pin as well, because
+the ports must react at once:
+
+* the gating of ``qin_ready`` and ``wb_ready``, which is combinational, and their ready registers,
+* the ``kill_valid`` and ``vd_valid`` output registers,
+* the AXI4-Lite channel registers, which hold the slave's ready and valid outputs.
+
+The phase register is set to 1 for as long as the west register holds the
+reset. The gate is then open in every cycle of a reset and ``reg_clk``
+follows ``clk``, so every ``reg_clk`` register sees the reset, and the phase
+after reset is known. Before the phase register is set, ``reg_clk`` still
+rises on every second edge, so a reset of two cycles gives the AXI4-Lite
+channel registers one ``reg_clk`` edge at which the pin itself is 0.
+
+In the table, edge *a* is the first edge at which ``rst_n`` is sampled 0 and
+edge *r* the first at which it is sampled 1 again. Cycle *n* ends with edge
+*n*, as in the Interface document.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - During reset
+     - After reset
+   * - ``qin_ready``, ``wb_ready``
+     - 0 in every cycle in which ``rst_n`` is 0
+     - 0 up to cycle *r* + 2, 1 from cycle *r* + 3
+   * - ``kill_valid``, ``vd_valid``
+     - 0 from cycle *a* + 1
+     - 0 until traffic returns
+   * - Kill credits held (``STATUS[4:0]``)
+     - 16, and credits returned during reset are ignored
+     - counts credits returned from edge *r* + 1
+   * - ``reg_phase``
+     - 1 from cycle *a* + 2
+     - 1 up to cycle *r* + 1, then 0 in *r* + 2, 1 in *r* + 3 and so on
+   * - ``reg_clk``
+     - rises at every edge from *a* + 2
+     - rises at every edge up to *r* + 1, then at *r* + 3, *r* + 5 and so on
+   * - ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``, ``axi_rvalid``
+     - 0 after the first ``reg_clk`` edge at which ``rst_n`` is 0 (edge *a* or *a* + 1)
+     - the slave leaves reset at edge *r* + 3 and can accept its first address at edge *r* + 5
+
+The top's units are last reset at edge *r* + 1 and the slices at edge *r* +
+2, which is the deepest register. ``qin_ready`` and ``wb_ready`` therefore
+rise in cycle *r* + 3, and a quad accepted at edge *r* + 3 reaches its slice
+a cycle after the slice has left reset.
+
+A reset in mid-traffic drops every quad, kill, writeback and verdict inside
+the block. Owner tags, tile buffers and the credit count start afresh. The
+front end's kill buffer is reset with the block, so it returns no credit for
+a kill that it received before the reset.
+
+Port budgets
+------------
+
+Every top port has a register on the block's side, with three exceptions.
+The ready inputs of the ports on which the block sends (``vd_ready``,
+``axi_bready``, ``axi_rready``) drive the load enables of their output
+registers, because a registered ready would lose or repeat a transfer. The
+gating of ``qin_ready`` and ``wb_ready`` by ``rst_n`` is combinational. And
+``clk``, ``scan_en`` and ``test_mode`` are buffered only.
+
+Budgets count from the mean clock arrival at the port registers. The first
+five rows are the specification's, and the others are ours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input and output delay (max)
+     - Min
+   * - ``qin_*``
+     - ``clk``
+     - 530 ps
+     - 0
+   * - ``kill_*``
+     - ``clk``
+     - 590 ps
+     - 0
+   * - ``wb_*``
+     - ``clk``
+     - 470 ps
+     - 0
+   * - ``vd_*``
+     - ``clk``
+     - 470 ps
+     - 0
+   * - ``axi_*``
+     - ``reg_clk``
+     - 1,180 ps
+     - 0
+   * - ``rst_n``
+     - ``clk``
+     - 353 ps (30% of the period)
+     - 0
+   * - ``reg_phase``
+     - ``clk``
+     - 706 ps (60% of the period)
+     - 0
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - ``clk`` in ``shift``
+     - 5 ns (50% of the period)
+     - 0
+
+Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs load 4 fF.
+
+The ready inputs leave 671 ps (``vd_ready``) and 1,137 ps (``axi_bready``,
+``axi_rready``) to reach their load enables. ``rst_n`` gets a short budget
+because the path from the pin through the gating to ``qin_ready`` must fit in
+one cycle with ``qin_ready``'s own 530 ps. That leaves 1,176 − 35 − 353 − 530
+= 258 ps for the path from the west edge to the north edge. The longest such
+route, from the middle of the west edge to the north-east corner, is about
+510 um, and a repeated wire on M6 or M7 takes about 0.4 ps per um, estimated
+from the kit's wire resistance and capacitance with a repeater every 110 um.
+That is about 205 ps.
+
+Slice ports
+~~~~~~~~~~~
+
+Every slice port has a register on both sides. The slice's register stands
+next to its pin, and the top's stands in the north strip. We give the side
+outside the slice 60% of the period in both directions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice ports
+     - Clock
+     - Input and output delay (max)
+     - Min
+   * - ``quad_*``, ``wb_*``, ``kill_return``, ``rst_n``, ``quad_credit``, ``vd_pixels*``, ``kill_valid``, ``kill_item*``
+     - ``clk``
+     - 706 ps
+     - 0
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - ``clk`` in ``shift``
+     - 6 ns
+     - 0
+
+The outside share holds the top register's clock-to-output, the top's logic
+on the path and the long wire. That logic is the slice decode of the quad
+valids on the way in, and the choice of slice for each verdict lane on the
+way out. For a back-row slice the wire crosses the front row, which is 110 um
+of M7 between repeaters, and it can be up to about 400 um long in all, about
+160 ps at 0.4 ps per um. The inside share holds
+only a port buffer and a short wire to the register. An even split would
+give the top 588 ps for all of its part, while the slice would use little of
+its half. With 60% outside, the top has 706 ps and the slice has 470 ps,
+less uncertainty in each case. The two shares add up to one period, so a
+crossing that meets both budgets also meets flat timing as long as the clock
+reaches the registers on both sides together. Sign-off checks the clock skew
+at port registers, and flat timing of the top with the slices' parasitics
+checks the real crossings.
+
+Floorplan
+---------
+
+The slice and the top are sized for their routed area. Every number below is
+an estimate until the layout reports it.
+
+Slice
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+     - Basis
+   * - Standard cells at synthesis
+     - 3,000
+     - 4,200 scan flip-flops and 15,000 other cells
+   * - Growth to routing, 15%
+     - 450
+     - placement repair, clock tree, scan
+   * - Hold buffers at the macros
+     - 170
+     - 568 macro inputs, about five ``HB1xp67`` each
+   * - Tap cells
+     - 50
+     - estimate
+   * - Macros
+     - 936
+     - 4 x 8.36 x 28 um
+   * - Total
+     - 4,606
+     -
+   * - Core at 53%
+     - 8,690
+     - 82 x 106 um, 1.29:1
+
+Utilization counts standard cells, taps and macros over the core. The core is
+82 x 106 um, snapped to the 0.27 um rows and 0.054 um sites, and the outline
+is 1.08 um larger on each side (84.16 x 108.16 um).
+
+The four macros stand in two stacks of two against the south edge, 56 um tall
+plus halos. The west stack stands flush with the west edge of the core and
+is mirrored so that its pins face east, and the east stack stands flush with
+the east edge facing west. Both face the claim logic, which fills the band of
+about 65 um between the two pin edges. Standing flush leaves no short rows
+outside the stacks, because a row shorter than about 14 um beside a macro
+gets no taps. The halos leave the pin sides 2 um for pin access and the hold
+buffers.
+
+The in-flight table and the writeback checker fill the band to the north of
+the macros, about 48 um high, where the claim logic below and the pins above
+are both close. The intake queue, the kill queue and all 149 slice pins are
+on the north edge. The pins are on M5, spread evenly a little over 0.5 um
+apart, with the quad intake and kill items over the west half and the
+writeback lookup over the east half. Clock,
+reset and scan pins are at the north-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice figure (routed)
+     - Value
+   * - Utilization
+     - to be measured
+   * - Standard-cell area
+     - to be measured
+   * - Hold buffers at the macros
+     - to be measured
+
+Top
+~~~
+
+The top places the eight slices in two rows of four, all in R0. A strip of
+top logic about 18 um high runs along the north edge and holds quad
+distribution, the kill merge, writeback and verdict ordering and the port
+registers. A column 15 um wide on the west edge holds the register file, the
+clock gate, the reset pipeline and scan control.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Width
+     - um
+   * - Core margins, west and east
+     - 2 x 1.08
+   * - West column
+     - 15
+   * - Four slice outlines
+     - 4 x 84.16
+   * - Three channels between slice columns
+     - 3 x 12
+   * - Total
+     - 389.8, about 390
+
+.. list-table::
+   :header-rows: 1
+
+   * - Height
+     - um
+   * - Core margin, south
+     - 1.08
+   * - Two slice outlines
+     - 2 x 108.16
+   * - Channel between the rows
+     - 6.6
+   * - North strip, with the core margin
+     - 18
+   * - Total
+     - 242
+
+The outline is 390 x 242 um, 1.61:1. The channel between the rows takes what
+is left, about 6.6 um, which is enough for the back row's pins to climb to M6
+and M7 and for their first repeaters. The channels between slice columns hold
+no cells. Their rows would be shorter than 14 um beside a macro and would get
+no taps. They carry routes and power only, and they take the full 12 um to
+bring the outline to 1.6:1.
+
+The back-row slices' pins face the channel between the rows. Their wires
+climb to M6 and M7 there and cross the front row to the strip. Repeaters can
+stand only in that channel, in the strip and in the west column, so the
+longest unbuffered run is the front-row crossing on M7, about 110 um. About
+560 signal wires cross the front row, which uses about one M7 track in ten
+over the four front slices.
+
+All four wide interfaces are on the north edge in the pin order file's
+order, 233 pins on 390 um. The register port, the clock, the reset and scan
+are on the west edge, 149 pins on 242 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top figure (routed)
+     - Value
+   * - Outline
+     - to be measured
+   * - Widest channel
+     - to be measured
+   * - Utilization of the strip and column
+     - to be measured
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signals
+     - Power
+     - Pins
+   * - Slice
+     - M1 to M5
+     - M1 and M2 rails, M5 straps (also over the macros, whose supply pins are on M4)
+     - signals on M5 at the north edge, supplies on M5
+   * - Top
+     - M1 to M7
+     - M8 and M9 mesh, M5 and M6 straps over the top's own cells
+     - north edge on M7, west edge on M6
+
+Power grid
+----------
+
+The top's M8 and M9 mesh carries the supply over the whole block. It reaches
+each slice's M5 supply pins through via stacks where its M8 straps cross
+them, and its own cells through M5 and M6 straps. The top is fed at bump
+sites on its M9 straps, not over every strap.
+
+The static drop is limited to 2% of 0.63 V (12.6 mV) per rail, and the two
+levels share it out as 0.5% (3.2 mV) inside a slice and 1.5% (9.5 mV) in the
+top. A cell in a slice sees the drop in the top's grid from the bump to the
+slice's pins plus the drop in the slice's grid from its pins to the cell.
+Each level is analysed alone, the slice with ideal supplies at its pins and
+the top with each slice as a load, so the two results add and their limits
+must add up to 2%. The top gets the larger share because its grid carries
+the current of all eight slices from the bump sites over up to 200 um of M8
+and M9, while a slice's current runs at most half an M8 pitch along M5.
+
+Each macro is assumed to draw 2.0 mW, which is 3.2 mA at 0.63 V. A slice's
+four macros draw 13 mA, all in the south band, and the 32 macros draw 64 mW
+in all. The slice's M5 straps cross the macros' M4 supply stripes, and
+together with the top's M8 pitch above them they must carry that current
+within the slice's 3.2 mV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power figure (workload activity)
+     - Value
+   * - Slice power, macros included
+     - to be measured
+   * - Worst static drop in a slice
+     - to be measured
+   * - Block power
+     - to be measured
+   * - Worst static drop in the top
+     - to be measured
+
+Figures that include the macros rest on the assumed 2.0 mW and the
+typical-only macro view, and are estimates.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop, and every clock gate takes a test enable
+(see Clocks). A slice has two chains and the top sixteen. Top chain *i* runs
+from ``scan_in[i]`` through a share of the top's flip-flops and through chain
+*i* mod 2 of slice *i* / 2 to ``scan_out[i]``, so all chains are about the
+same length. Chains are stitched by location after the first global
+placement. A slice's chains start and end at its north-west corner.
+
+With 4,200 flip-flops per slice, a slice chain is about 2,100 long, and a
+top chain adds about a sixteenth of the top's own flip-flops. A pattern then
+takes a little more than 2,100 shift cycles, about 22 us at 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scan figure
+     - Value
+   * - Longest slice chain
+     - to be measured
+   * - Longest top chain
+     - to be measured
+
+Model checking
+--------------
+
+The ownership, kill and writeback rules are model-checked in Murphi before
+the claim RTL is written. ``make model`` runs both models, outside CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Holds
+     - Checks
+   * - ``fpk_messages``
+     - Quads, kills, writebacks, verdicts and kill credits between the front end and the block, with the block as the Interface document's sequential model. A message that a state does not expect is an error.
+     - Ownership, verdict contents, kill and verdict order, deadlock
+   * - ``fpk_pipeline``
+     - One slice cycle by cycle, with the intake queue, claim stages A and B, the macro with its read-during-write result, the pending-write register, the in-flight table and the checker, with the stalls and forwards stated here and no others
+     - The same against the sequential model, and deadlock with a full table
+
+Both run at the smallest size at which requests collide, with few locations,
+ages and entries, and fields that no longer matter are cleared to keep the
+state count down. What each model leaves out, its size and what it found are
+recorded here once it has run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model run
+     - Size
+     - States
+     - Result
+   * - ``fpk_messages``
+     - to be measured
+     - to be measured
+     - to be measured
+   * - ``fpk_pipeline``
+     - to be measured
+     - to be measured
+     - to be measured
+
+Verification
+------------
+
+The top-level testbench checks every output against a reference model
+written from the Interface document. Each run is selected by ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus
+   * - ``workload``
+     - 2 quads per cycle spread evenly over the slices, with overdraw and writebacks
+   * - ``same_location``
+     - One location in consecutive cycles, L-M-L, both lanes to one location, one location in every cycle
+   * - ``age_wrap``
+     - Locations revisited after more than 1,024 and 2,048 ages, tile starts and tile buffer reuse
+   * - ``ready_stalls``
+     - Random stalls on ``vd_ready``, ``axi_bready`` and ``axi_rready``
+   * - ``table_full``
+     - One slice's table full, with writebacks of quads still waiting to be claimed
+   * - ``uneven_kills``
+     - Kill counts such as 3, 0, 0, 0, and both lanes to one slice
+   * - ``kill_vs_verdict``
+     - A writeback accepted while a kill of the same quad is in the claim pipeline
+   * - ``reset``
+     - Reset in mid-traffic, and an access on every port in the first cycle after it ends
+   * - ``kill_credits``
+     - Kill credits run out, and a reset with kills outstanding
+   * - ``registers``
+     - Every register, write and read in either order, address and data in different cycles, undefined addresses
+   * - ``random``
+     - Random traffic with every stall
+
+The workload run prints three lines that the specification's limits read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+     - Limit
+   * - ``FIGURE sustained_quads_per_cycle``
+     - accepted quads over cycles in the steady window
+     - at least 2.0
+   * - ``FIGURE kill_latency_max``
+     - longest quad-in to kill-out latency with no contention
+     - at most 9
+   * - ``FIGURE verdict_latency_max``
+     - longest writeback request to verdict latency with no contention
+     - at most 6
+
+The workload run also gives the activity for power. The findings of the
+design review and the run or check that covers each are listed in the Design
+review document.
