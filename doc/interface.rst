@@ -227,8 +227,10 @@ broken.
 * Every accepted quad gets exactly one writeback request, in a later cycle
   than the one in which the quad was accepted. A quad with no live pixel
   left can skip shading, but still sends its writeback.
-* Fewer than 1,024 quads are outstanding, counted from the quad's acceptance
-  to the acceptance of its writeback request.
+* The ages of all outstanding quads lie within 1,024 consecutive ages. A quad
+  is outstanding from its acceptance to the acceptance of its writeback
+  request. A count alone is not enough, because one quad left outstanding
+  while 2,048 others come and go would share its age with a newer one.
 * A tile buffer gets a ``tile_start`` quad only after every quad of that
   buffer's previous tile has had its writeback request accepted.
 * Each slice can hold ``INFLIGHT_ENTRIES`` claimed quads (128 in this
@@ -273,13 +275,22 @@ Because of this order, a verdict includes the effect of every quad accepted
 in the same cycle as the writeback request or before it, whether or not that
 quad has already been claimed in its slice.
 
-The kill of victim *V* by claimer *C* is dropped in one case. If *V*'s
-writeback request was accepted in the same cycle as *C* or later, the
-writeback can reach *V*'s slice before *C*'s claim does, and then the kill is
-not sent. When *V*'s writeback request was accepted before *C*, there is no
-kill in the model either. A kill that is sent never names a pixel that *V*'s
-verdict returned, so the front end can drop any kill for a quad whose verdict
-it has already received.
+The kill of victim *V* by claimer *C* is dropped in one case: when *V*'s
+writeback request reaches *V*'s slice no later than *C*'s claim is confirmed
+there. The retire then wins, and no kill is sent. Without contention this
+happens exactly when the writeback request is accepted at most two cycles
+after *C*. With contention (*C* waiting in its slice's intake queue) the window
+is longer, but a kill is never dropped when *V*'s writeback request is
+accepted after the kill has left the block. A kill that is sent is always
+exactly the model's, and never names a pixel that *V*'s verdict returned, so
+the front end can drop any kill for a quad whose verdict it has already
+received.
+
+A kill leaves the block before 40 more quads have been accepted after its
+claimer, because the merge keeps the claim order of at most 32 quads and
+``qin_ready`` falls when that order is full. With the age window above, the
+age in a kill therefore always names the victim, never a newer quad with the
+same age.
 
 Where requests meet
 -------------------
@@ -310,7 +321,9 @@ Where requests meet
    * - In-flight table full in one slice
      - Quads for that slice wait in its intake queue. Writebacks go on, and free entries
    * - ``tile_start`` on both lanes, or on lane 1 after a quad in lane 0
-     - Each is handled in its place in the order
+     - Legal only for two different tile buffers, because a buffer's previous
+       quads must all be written back first. Each is handled in its place in
+       the order
    * - AXI4-Lite read and write of one register at one ``reg_clk`` edge
      - The read returns the value from before the write
 
