@@ -1,0 +1,137 @@
+# Shyok-FPK implementation
+
+THREADS := 8
+SLVT_MAX_PCT := 28
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+
+BUILD := build
+KIT := $(BUILD)/kit
+KIT_MK := $(KIT)/kit.mk
+
+export FLOW_HOME
+
+include tools/tools.mk
+-include model/model.mk
+
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.PHONY: all kit synth-slice equiv-slice floorplan-slice place-slice timing-slice \
+	check-withdrawn check-withdrawn-case check-withdrawn-rtl check-withdrawn-netlists FORCE
+
+all: timing-slice
+
+# Stage inputs by content
+# A stage's .sums file holds the checksum of each input. It is rewritten
+# only when a sum changes, so a stage is redone when the content of its
+# inputs changes, whatever their dates.
+define sums
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Technology set-up
+$(KIT)/kit.sums: flow/tech_setup.py FORCE
+	$(sums)
+
+$(KIT_MK): $(KIT)/kit.sums
+	$(PYTHON) flow/tech_setup.py --out $(KIT)
+
+kit: $(KIT_MK)
+
+-include $(KIT_MK)
+
+CELL_VTS := RVT LVT
+SLOW_CELL_LIBS = $(foreach vt,$(CELL_VTS),$(KIT_CELL_LIBS.$(vt).slow))
+CELL_LEFS = $(KIT_TECH_LEF) $(foreach vt,$(CELL_VTS),$(KIT_CELL_LEF.$(vt)))
+
+# The owner-tag macro's Liberty is read last, after every other macro of the kit
+OWNER_MACRO := fakeregfile_64x64
+MACRO_LIBS = $(foreach m,$(filter-out $(OWNER_MACRO),$(KIT_MACROS)),$(KIT_MACRO_LIB.$(m))) \
+	$(KIT_MACRO_LIB.$(OWNER_MACRO))
+MACRO_LEFS = $(foreach m,$(KIT_MACROS),$(KIT_MACRO_LEF.$(m)))
+
+# Sources of a level, as its design file for sign-off lists them
+design_files = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
+
+SLICE_SOURCES := $(call design_files,fpk_slice)
+
+# Slice
+SLICE := $(BUILD)/fpk_slice
+SLICE_CONFIG := flow/fpk_slice/config.mk
+SLICE_NETLIST := $(SLICE)/synth/fpk_slice.v
+SLICE_RESULTS := $(SLICE)/results/asap7/fpk_slice/base
+SLICE_FLOW_TCL = $(sort $(wildcard flow/lib/*.tcl flow/fpk_slice/*.tcl))
+
+$(SLICE)/synth.sums: $(SLICE_SOURCES) constraints/fpk_slice.func.sdc tools/synth.tcl tools/tools.mk \
+		$(KIT_MK) Makefile FORCE
+	$(sums)
+
+$(SLICE_NETLIST): $(SLICE)/synth.sums
+	$(call synthesize,fpk_slice,$(abspath $(SLICE_SOURCES)),constraints/fpk_slice.func.sdc,$(abspath $(SLICE)/synth),$(SLOW_CELL_LIBS),$(MACRO_LIBS),$(CELL_LEFS) $(MACRO_LEFS))
+
+synth-slice: $(SLICE_NETLIST)
+
+# The synthesized netlist against the RTL
+$(SLICE)/equiv.sums: $(SLICE_NETLIST) $(SLICE_SOURCES) tools/tools.mk FORCE
+	$(sums)
+
+$(SLICE)/equiv/equiv.log: $(SLICE)/equiv.sums
+	$(call prove-equal,fpk_slice,$(abspath $(SLICE_SOURCES)),$(SLICE_NETLIST),$(SLICE)/synth/stages,$(SLOW_CELL_LIBS) $(KIT_MACRO_LIB.$(OWNER_MACRO)),$(SLICE)/equiv)
+
+equiv-slice: $(SLICE)/equiv/equiv.log
+
+$(SLICE)/floorplan.sums: $(SLICE_NETLIST) constraints/fpk_slice.func.sdc $(SLICE_CONFIG) \
+		$(SLICE_FLOW_TCL) tools/tools.mk $(KIT_MK) FORCE
+	$(sums)
+
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE)/floorplan.sums
+	@rm -f $(SLICE_RESULTS)/1_* $(SLICE_RESULTS)/2_*
+	$(call layout,$(SLICE_CONFIG),$(SLICE),$(SLICE_NETLIST),do-yosys-canonicalize do-yosys do-1_synth do-floorplan,$(SLICE)/floorplan.log)
+
+floorplan-slice: $(SLICE_RESULTS)/2_floorplan.odb
+
+$(SLICE)/place.sums: $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_CONFIG) $(SLICE_FLOW_TCL) tools/tools.mk FORCE
+	$(sums)
+
+$(SLICE_RESULTS)/3_place.odb: $(SLICE)/place.sums
+	@rm -f $(SLICE_RESULTS)/3_*
+	$(call layout,$(SLICE_CONFIG),$(SLICE),$(SLICE_NETLIST),do-place,$(SLICE)/place.log)
+
+place-slice: $(SLICE_RESULTS)/3_place.odb
+
+$(SLICE)/timing.sums: $(SLICE_RESULTS)/3_place.odb constraints/fpk_slice.func.sdc flow/lib/report.tcl FORCE
+	$(sums)
+
+# Timing at the slow corner and the placed DEF
+$(SLICE)/place/timing.rpt: $(SLICE)/timing.sums
+	@mkdir -p $(@D)
+	$(call layout-script,flow/lib/report.tcl,$(@D)/report.log,\
+		REPORT_DB=$(abspath $(SLICE_RESULTS)/3_place.odb) REPORT_SDC=$(abspath constraints/fpk_slice.func.sdc) \
+		REPORT_LIBS='$(SLOW_CELL_LIBS) $(KIT_MACRO_LIB.$(OWNER_MACRO))' REPORT_RC=$(KIT_PLATFORM_DIR)/setRC.tcl \
+		REPORT_OUT=$(abspath $(@D)) REPORT_DEF=$(abspath $(@D)/placed.def))
+	@cat $@
+
+timing-slice: $(SLICE)/place/timing.rpt
+
+# Withdrawn memory shape
+# Synthesis of a source that names the withdrawn shape must stop at that name.
+check-withdrawn-rtl: $(KIT_MK)
+	$(call synthesis-refuses,withdrawn_shape,tests/cases/withdrawn_shape.sv,$(BUILD)/withdrawn,$(SLOW_CELL_LIBS),$(MACRO_LIBS),$(KIT_WITHDRAWN))
+
+# Every netlist and DEF that the flow has written so far, at all levels
+check-withdrawn-netlists:
+	$(PYTHON) scripts/check_withdrawn.py $(wildcard $(BUILD)/*/synth/*.v $(BUILD)/*/results/asap7/*/base/*.v \
+		$(BUILD)/*/results/asap7/*/base/*.def $(BUILD)/*/place/*.def)
+
+# The netlist check itself must fail on a netlist that names the shape
+check-withdrawn-case:
+	! $(PYTHON) scripts/check_withdrawn.py tests/cases/withdrawn_shape.v
+
+check-withdrawn: check-withdrawn-case check-withdrawn-rtl check-withdrawn-netlists
+
+FORCE:
+
+# Top level
+include flow/fpk_top/top.mk

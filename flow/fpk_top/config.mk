@@ -1,0 +1,78 @@
+# Layout settings of the top, fpk_top
+
+BLOCK_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+export FLOW_LIB_DIR := $(abspath $(BLOCK_DIR)/../lib)
+
+include $(KIT_MK)
+
+export DESIGN_NAME = fpk_top
+export DESIGN_NICKNAME = fpk_top
+export PLATFORM = asap7
+export PLATFORM_DIR = $(KIT_PLATFORM_DIR)
+export SDC_FILE = $(abspath $(BLOCK_DIR)/../../constraints/fpk_top.func.sdc)
+export BLOCK_SDC = $(SDC_FILE)
+
+# Libraries
+# The slices come in as hardened blocks, from views written out of the
+# slice's own layout (TOP_SLICE_VIEWS). Cells are RVT and LVT only, as in
+# the slice and in synthesis.
+TOP_SLICE_VIEWS ?= $(abspath $(BLOCK_DIR)/../../build/fpk_slice/views)
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT
+export ADDITIONAL_LEFS = $(TOP_SLICE_VIEWS)/fpk_slice.lef
+export ADDITIONAL_LIBS = $(TOP_SLICE_VIEWS)/fpk_slice_slow.lib
+
+# As in the slice: no flip-flops without a scan twin, and the scan
+# flip-flops let in for the swap after the floorplan
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHL* DLL*
+
+# Floorplan
+# The die follows the slice's outline (its core plus 1.08 um all round),
+# read from its LEF by outline.py. West to east: the core margin of
+# 1.08 um, the west column of 15 um, four slice columns at the slice
+# width plus 12 um (rounded down to the 0.048 um M5 pitch, so that the
+# slice pins fall on the top's M5 tracks), the core's end on the next
+# site and the margin. South to north: the margin, the back row of
+# slices, 25 rows of channel, the front row, 62 rows of north strip and
+# the margin. For the slice of 101.736 x 131.76 um this gives a die of
+# 460.08 x 289.17 um (1.59:1), channels of 11.976 um between the slice
+# columns and 6.75 um between the rows.
+export TOP_WEST_COLUMN = 15
+export TOP_CHANNEL_LIMIT = 12
+export TOP_STRIP_ROWS = 62
+TOP_CHANNEL_ROWS = 25
+
+TOP_OUTLINE := $(shell python3 $(BLOCK_DIR)/outline.py $(TOP_SLICE_VIEWS)/fpk_slice.lef \
+	--column $(TOP_WEST_COLUMN) --channel $(TOP_CHANNEL_LIMIT) \
+	--channel-rows $(TOP_CHANNEL_ROWS) --strip-rows $(TOP_STRIP_ROWS))
+ifneq ($(words $(TOP_OUTLINE)),8)
+$(error no top outline from $(TOP_SLICE_VIEWS)/fpk_slice.lef)
+endif
+export DIE_AREA = $(wordlist 1,4,$(TOP_OUTLINE))
+export CORE_AREA = $(wordlist 5,8,$(TOP_OUTLINE))
+
+export FOOTPRINT_TCL = $(BLOCK_DIR)/io.tcl
+export TOP_NORTH_PINS = $(BLOCK_DIR)/north_pins.txt
+export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/floorplan.tcl
+export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/scan_swap.tcl
+
+# Rows keep 0.54 um from a slice's sides and one row from its ends. The
+# channels between slice columns get no rows at all (floorplan.tcl).
+export MACRO_PLACE_HALO = 0.54 0.27
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 0.27
+
+# Signals route to M7. M8 and M9 carry the supply mesh.
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BLOCK_DIR)/scan_stitch.tcl
+export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+export POST_CTS_TCL = $(BLOCK_DIR)/clock_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
