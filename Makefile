@@ -123,7 +123,7 @@ check-withdrawn-rtl: $(KIT_MK)
 # Every netlist and DEF that the flow has written so far, at all levels
 check-withdrawn-netlists:
 	$(PYTHON) scripts/check_withdrawn.py $(wildcard $(BUILD)/*/synth/*.v $(BUILD)/*/results/asap7/*/base/*.v \
-		$(BUILD)/*/results/asap7/*/base/*.def $(BUILD)/*/place/*.def)
+		$(BUILD)/*/results/asap7/*/base/*.def $(BUILD)/*/place/*.def $(BUILD)/*/check/*.def)
 
 # The netlist check itself must fail on a netlist that names the shape
 check-withdrawn-case:
@@ -135,3 +135,6 @@ FORCE:
 
 # Top level
 include flow/fpk_top/top.mk
+
+# Floorplan and scan targets
+include scripts/checks.mk
