@@ -233,7 +233,7 @@ broken.
   while 2,048 others come and go would share its age with a newer one.
 * A tile buffer gets a ``tile_start`` quad only after every quad of that
   buffer's previous tile has had its writeback request accepted.
-* Each slice can hold ``INFLIGHT_ENTRIES`` claimed quads (128 in this
+* Each slice can hold ``INFLIGHT_ENTRIES`` claimed quads (96 in this
   release). The front end can exceed that, but the slice then holds the
   next quad in its intake queue until a writeback frees an entry, which can
   stop ``qin_ready``.

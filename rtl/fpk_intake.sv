@@ -140,11 +140,11 @@ module fpk_intake
   end
 
   // invariants
-  intake_within_credits: assert property (@(posedge clk) disable iff (reset)
+  intake_within_credits: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     int'(count) + int'(incoming_count) <= DEPTH);
-  intake_pop_has_head: assert property (@(posedge clk) disable iff (reset)
+  intake_pop_has_head: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     head_pop |-> head_valid);
-  intake_mark_on_entry: assert property (@(posedge clk) disable iff (reset)
+  intake_mark_on_entry: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     (mark_set & ~entry_valid) == '0);
 
 endmodule

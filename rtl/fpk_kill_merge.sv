@@ -185,7 +185,8 @@ module fpk_kill_merge
 
   // kill-out credits
   // Credits that arrive during reset are dropped, because the front end's kill
-  // buffer is reset with the block.
+  // buffer is reset with the block. The pin clears them at once, since the
+  // reset pipeline reaches this counter two edges later.
   logic [1:0]           credit_return;
   logic [CREDIT_BITS:0] next_credits;
 
@@ -193,8 +194,14 @@ module fpk_kill_merge
                         + (CREDIT_BITS + 1)'(credit_return[0]) + (CREDIT_BITS + 1)'(credit_return[1]);
 
   always_ff @(posedge clk) begin
-    credit_return <= kill_credit;
-    if (reset)
+    if (~rst_n)
+      credit_return <= 2'b00;
+    else
+      credit_return <= kill_credit;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset | ~rst_n)
       credits <= CREDIT_BITS'(KILL_CREDITS);
     else
       credits <= next_credits[CREDIT_BITS-1:0];

@@ -14,7 +14,7 @@ package fpk_pkg;
   localparam int INTAKE_DEPTH = 12;
   localparam int KILL_ITEM_DEPTH = 8;
   localparam int KILL_CREDITS = 16;
-  localparam int INFLIGHT_ENTRIES = 128;
+  localparam int INFLIGHT_ENTRIES = 96;
 
   // quad from the distributor to a slice
   localparam int SLICE_QUAD_BITS = 25;

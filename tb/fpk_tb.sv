@@ -12,7 +12,8 @@ module fpk_tb;
   localparam int CREDITS = 16;
   localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
   localparam bit [31:0] ID_VALUE = 32'h4650_4B01;
-  localparam bit [31:0] CONFIG_VALUE = 32'h0010_0880;
+  localparam bit [31:0] CONFIG_VALUE = 32'h0010_0860;
+  localparam int TABLE_ENTRIES = 96;
   localparam int RUN_LIMIT = 60000;
   localparam int STALL_LIMIT = 3000;
 
@@ -1565,7 +1566,7 @@ module fpk_tb;
   // One slice's in-flight table filled, then writebacks of quads that still
   // wait to be claimed.
   task automatic run_table_full();
-    longint table_quads[128];
+    longint table_quads[TABLE_ENTRIES];
     longint waiting[$];
     longint kills_before;
     int     accepted_waiting = 0;
@@ -1573,8 +1574,8 @@ module fpk_tb;
     auto_writeback_min = -1;
 
     // fill slice 0, buffer 0
-    for (int i = 0; i < 128; i++) table_quads[i] = push_quad(0, i, 0, 4'hF);
-    wait_accepted(table_quads[127]);
+    for (int i = 0; i < TABLE_ENTRIES; i++) table_quads[i] = push_quad(0, i, 0, 4'hF);
+    wait_accepted(table_quads[TABLE_ENTRIES - 1]);
     tick(40);
 
     // quads that must wait, each would take pixel 0 of a table quad
@@ -1582,7 +1583,7 @@ module fpk_tb;
     for (int i = 0; i < 16; i++) waiting.push_back(push_quad(0, i, 0, 4'h1));
     tick(80);
     if (kills_seen != kills_before)
-      fail("table_full: slice 0 claimed a quad while its 128 entries were held");
+      fail($sformatf("table_full: slice 0 claimed a quad while its %0d entries were held", TABLE_ENTRIES));
     foreach (waiting[i]) if (accept_cycle.exists(waiting[i])) accepted_waiting++;
     note($sformatf("table_full: %0d of 16 quads accepted behind the full table", accepted_waiting));
     if (accepted_waiting == 0) fail("table_full: no quad accepted behind the full table");
@@ -1608,7 +1609,7 @@ module fpk_tb;
     end
 
     // free the entries that no waiting quad claims from, then the rest
-    for (int i = 127; i >= 16; i--) schedule_writeback(table_quads[i], now + (127 - i) / 2, 0);
+    for (int i = TABLE_ENTRIES - 1; i >= 16; i--) schedule_writeback(table_quads[i], now + (TABLE_ENTRIES - 1 - i) / 2, 0);
     for (int i = 0; i < 16; i++) schedule_writeback(table_quads[i], now + 80, 1);
     settle();
     foreach (waiting[i]) if (awaiting_writeback.exists(waiting[i])) schedule_writeback(waiting[i], now, 0);
@@ -1616,10 +1617,10 @@ module fpk_tb;
 
     // again in slice 6, buffer 1, freeing one entry at a time
     begin
-      longint full_table[128];
+      longint full_table[TABLE_ENTRIES];
       longint late[8];
-      for (int i = 0; i < 128; i++) full_table[i] = push_quad(6, i, 1, 4'hF);
-      wait_accepted(full_table[127]);
+      for (int i = 0; i < TABLE_ENTRIES; i++) full_table[i] = push_quad(6, i, 1, 4'hF);
+      wait_accepted(full_table[TABLE_ENTRIES - 1]);
       tick(40);
       for (int i = 0; i < 8; i++) late[i] = push_quad(6, 5 + i, 1, 4'h1);
       tick(40);
@@ -1630,7 +1631,7 @@ module fpk_tb;
         if (kills_seen != kills_then + 1)
           fail($sformatf("table_full: %0d kills after freeing one entry, expected 1", kills_seen - kills_then));
       end
-      for (int i = 5; i < 128; i++) schedule_writeback(full_table[i], now + i / 2, 1);
+      for (int i = 5; i < TABLE_ENTRIES; i++) schedule_writeback(full_table[i], now + i / 2, 1);
       for (int i = 0; i < 8; i++) schedule_writeback(late[i], now + 100, 1);
       settle();
     end
