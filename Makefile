@@ -74,13 +74,31 @@ $(SLICE_NETLIST): $(SLICE)/synth.sums
 synth-slice: $(SLICE_NETLIST)
 
 # The synthesized netlist against the RTL
+EQUIV_LIBS = $(SLOW_CELL_LIBS) $(KIT_MACRO_LIB.$(OWNER_MACRO))
+
 $(SLICE)/equiv.sums: $(SLICE_NETLIST) $(SLICE_SOURCES) tools/tools.mk FORCE
 	$(sums)
 
-$(SLICE)/equiv/equiv.log: $(SLICE)/equiv.sums
-	$(call prove-equal,fpk_slice,$(abspath $(SLICE_SOURCES)),$(SLICE_NETLIST),$(SLICE)/synth/stages,$(SLOW_CELL_LIBS) $(KIT_MACRO_LIB.$(OWNER_MACRO)),$(SLICE)/equiv)
+$(SLICE)/equiv/verdict.txt: $(SLICE)/equiv.sums
+	$(call prove-equal,fpk_slice,$(abspath $(SLICE_SOURCES)),$(SLICE_NETLIST),$(SLICE)/synth/stages,$(EQUIV_LIBS),$(SLICE)/equiv,,)
 
-equiv-slice: $(SLICE)/equiv/equiv.log
+equiv-slice: $(SLICE)/equiv/verdict.txt
+
+# The placed netlist, with its scan flip-flops stitched, against the RTL in
+# functional mode. The scan outputs are left out on both sides, because the
+# RTL ties them to 0 and stitching gives them the last flip-flop of each chain.
+.PHONY: equiv-slice-placed
+
+SLICE_PLACED_NETLIST := $(SLICE)/place/equiv_netlist.v
+
+$(SLICE)/equiv_placed.sums: $(SLICE_RESULTS)/3_place.odb $(SLICE_NETLIST) $(SLICE_SOURCES) tools/tools.mk FORCE
+	$(sums)
+
+$(SLICE)/equiv_placed/verdict.txt: $(SLICE)/equiv_placed.sums
+	$(call write-equiv-netlist,$(SLICE_RESULTS)/3_place.odb,$(SLICE_PLACED_NETLIST),scan_out)
+	$(call prove-equal,fpk_slice,$(abspath $(SLICE_SOURCES)),$(SLICE_PLACED_NETLIST),$(SLICE)/synth/stages,$(EQUIV_LIBS),$(SLICE)/equiv_placed,scan_out,scan_en)
+
+equiv-slice-placed: $(SLICE)/equiv_placed/verdict.txt
 
 $(SLICE)/floorplan.sums: $(SLICE_NETLIST) constraints/fpk_slice.func.sdc $(SLICE_CONFIG) \
 		$(SLICE_FLOW_TCL) tools/tools.mk $(KIT_MK) FORCE
@@ -115,6 +133,68 @@ $(SLICE)/place/timing.rpt: $(SLICE)/timing.sums
 
 timing-slice: $(SLICE)/place/timing.rpt
 
+.PHONY: cts-slice route-slice final-slice gds-slice timing-route-slice
+
+# Clock tree, with the register files on the register tree, and repair at
+# both corners against the port budgets read again after the tree
+$(SLICE)/cts.sums: $(SLICE_RESULTS)/3_place.odb constraints/fpk_slice.func.sdc $(SLICE_CONFIG) \
+		$(SLICE_FLOW_TCL) tools/tools.mk FORCE
+	$(sums)
+
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE)/cts.sums
+	@rm -f $(SLICE_RESULTS)/4_*
+	$(call layout,$(SLICE_CONFIG),$(SLICE),$(SLICE_NETLIST),do-cts,$(SLICE)/cts.log)
+
+cts-slice: $(SLICE_RESULTS)/4_cts.odb
+
+# Global route with repair, detailed route, antenna check and fillers
+$(SLICE)/route.sums: $(SLICE_RESULTS)/4_cts.odb $(SLICE_CONFIG) $(SLICE_FLOW_TCL) tools/tools.mk FORCE
+	$(sums)
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE)/route.sums
+	@rm -f $(SLICE_RESULTS)/5_*
+	$(call layout,$(SLICE_CONFIG),$(SLICE),$(SLICE_NETLIST),do-route,$(SLICE)/route.log)
+
+route-slice: $(SLICE_RESULTS)/5_route.odb
+
+# Final database, DEF and netlist, then the GDS merged with the cells' layouts
+$(SLICE)/final.sums: $(SLICE_RESULTS)/5_route.odb $(SLICE_CONFIG) $(SLICE_FLOW_TCL) tools/tools.mk FORCE
+	$(sums)
+
+$(SLICE_RESULTS)/6_final.odb: $(SLICE)/final.sums
+	@rm -f $(SLICE_RESULTS)/6_*
+	$(call layout,$(SLICE_CONFIG),$(SLICE),$(SLICE_NETLIST),do-finish do-gds,$(SLICE)/final.log)
+	@test -s $(SLICE_RESULTS)/6_final.def && test -s $(SLICE_RESULTS)/6_final.gds
+
+$(SLICE)/final/fpk_slice.gds $(SLICE)/final/fpk_slice.def &: $(SLICE_RESULTS)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE)/final/fpk_slice.gds
+	cp $(SLICE_RESULTS)/6_final.def $(SLICE)/final/fpk_slice.def
+
+final-slice: $(SLICE)/final/fpk_slice.gds $(SLICE)/final/fpk_slice.def
+gds-slice: final-slice
+
+# Timing of the routed slice on extracted wires, one session for each mode
+# and corner
+SLICE_TIMING_RUNS := func_slow func_fast shift_slow shift_fast
+corner_libs = $(foreach vt,$(CELL_VTS),$(KIT_CELL_LIBS.$(vt).$(1))) $(KIT_MACRO_LIB.$(OWNER_MACRO))
+
+$(SLICE)/route/timing.sums: $(SLICE_RESULTS)/6_final.odb constraints/fpk_slice.func.sdc \
+		constraints/fpk_slice.shift.sdc flow/lib/routed_timing.tcl FORCE
+	$(sums)
+
+$(foreach run,$(SLICE_TIMING_RUNS),$(SLICE)/route/$(run)/timing.rpt): $(SLICE)/route/%/timing.rpt: $(SLICE)/route/timing.sums
+	@mkdir -p $(@D)
+	$(call layout-script,flow/lib/routed_timing.tcl,$(@D)/timing.log,\
+		TIMING_DB=$(abspath $(SLICE_RESULTS)/6_final.odb) \
+		TIMING_SDC=$(abspath constraints/fpk_slice.$(word 1,$(subst _, ,$*)).sdc) \
+		TIMING_LIBS='$(call corner_libs,$(word 2,$(subst _, ,$*)))' \
+		TIMING_RULES=$(KIT_PLATFORM_DIR)/rcx_patterns.rules \
+		TIMING_MODE=$(word 1,$(subst _, ,$*)) TIMING_CORNER=$(word 2,$(subst _, ,$*)) TIMING_OUT=$(abspath $(@D)))
+
+timing-route-slice: $(foreach run,$(SLICE_TIMING_RUNS),$(SLICE)/route/$(run)/timing.rpt)
+	@cat $^
+
 # Withdrawn memory shape
 # Synthesis of a source that names the withdrawn shape must stop at that name.
 check-withdrawn-rtl: $(KIT_MK)
@@ -138,3 +218,8 @@ include flow/fpk_top/top.mk
 
 # Floorplan and scan targets
 include scripts/checks.mk
+
+# Continuous integration, the README's test command
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

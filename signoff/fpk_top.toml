@@ -15,6 +15,46 @@ lef = "build/fpk_slice/views/fpk_slice.lef"
 gds = "build/fpk_slice/final/fpk_slice.gds"
 lib = { slow = "build/fpk_slice/views/fpk_slice_slow.lib", typical = "build/fpk_slice/views/fpk_slice_typical.lib", fast = "build/fpk_slice/views/fpk_slice_fast.lib" }
 
+# Port budgets that the specification leaves to the team, in func: the reset
+# pin (30% of the period, because it also gates qin_ready and wb_ready on
+# its way across the die), the phase output and the chain ends (60%).
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.353]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "reg_phase"
+modes = ["func"]
+output_ns = [0.0, 0.706]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.706]
+output_ns = [0.0, 0.706]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# In shift every port keeps at least the least functional budget, and the
+# chain ends and scan_en have half the 10 ns cycle.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
