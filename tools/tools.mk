@@ -80,19 +80,69 @@ define simulate
 	@$(SIM_EXE) sim -f $(1) --top $(2) --seed $(3) $(5) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
 endef
 
-# Equivalence of a synthesized netlist with its RTL, guided by the stages
-# that synthesis kept. The checker wants its inputs one folder below a
-# real (not linked) working folder. Where the reference holds an unknown
-# value (an index past the end of an array, say), the netlist may give any
-# value there.
+# Equivalence with the RTL
+# The time-out stands behind the checker's own budget, so that a run that
+# hangs fails as well.
+EQUIV_THREADS := 6
+EQUIV_BUDGET_S := 480
+EQUIV_TIMEOUT_S := 600
+
+# A netlist of a saved layout for the equivalence check, without the tap
+# cells and without the output ports named, which must exist.
+#   $(1) database, $(2) netlist, $(3) output ports left out
+define write-equiv-netlist
+	@echo "netlist of $(1) without $(3), in $(2)"
+	@mkdir -p $(dir $(2))
+	@printf '%s\n' \
+		'read_db $(abspath $(1))' \
+		'set block [ord::get_db_block]' \
+		'foreach port {$(3)} {' \
+		'    set removed 0' \
+		'    foreach bterm [$$block getBTerms] {' \
+		'        if {[regsub {\[[0-9]+\]$$} [$$bterm getName] {}] eq $$port} {' \
+		'            odb::dbBTerm_destroy $$bterm' \
+		'            incr removed' \
+		'        }' \
+		'    }' \
+		'    if {$$removed == 0} {' \
+		'        error "no port $$port in the layout"' \
+		'    }' \
+		'}' \
+		'set taps {}' \
+		'foreach inst [$$block getInsts] {' \
+		'    if {[[$$inst getMaster] getType] eq "CORE_WELLTAP"} {' \
+		'        lappend taps [[$$inst getMaster] getName]' \
+		'    }' \
+		'}' \
+		'write_verilog -remove_cells [lsort -unique $$taps] $(abspath $(2))' \
+		> $(basename $(2)).tcl
+	@$(LAYOUT_EXE) -exit -no_init -threads $(EQUIV_THREADS) $(abspath $(basename $(2)).tcl) \
+		> $(basename $(2)).log 2>&1 || { tail -20 $(basename $(2)).log; exit 1; }
+endef
+
+# Equivalence of a netlist with its RTL. The reference is written from the
+# sources each time. The checker wants its inputs one folder below a real
+# (not linked) working folder, and only its exit code 0 is a pass, after
+# which verdict.txt is written.
+#
+# Where the reference holds an unknown value (an index past the end of an
+# array, say), the netlist may give any value there. The slice needs this,
+# because its intake queue of 12 entries is read at pointers 12 to 15 in
+# the RTL. They never occur after reset, but without the freedom the
+# checker has to prove that, and it gave no answer in 14 minutes.
+#
+# The stages that synthesis kept guide the search, also for a placed
+# netlist, which synthesis never saw. Without them the placed slice gave no
+# answer in 13 minutes, and with them it passes in under half a minute.
 #   $(1) top module, $(2) sources, $(3) netlist, $(4) stages folder,
-#   $(5) Liberty, $(6) working folder
+#   $(5) Liberty, $(6) working folder, $(7) output ports that the netlist
+#   lacks, $(8) inputs held at 0
 define prove-equal
 	@echo "equivalence of $(3) with the RTL, in $(6)"
 	@rm -rf $(6)
 	@mkdir -p $(6)/in
-	@$(SYNTH_EXE) ref --top $(1) $(foreach lib,$(5),--lib $(lib)) -o $(6)/in/ref.v \
-		--findings $(6)/in/findings.txt $(2) > $(6)/ref.log 2>&1 || { tail -20 $(6)/ref.log; exit 1; }
+	@$(SYNTH_EXE) ref --top $(1) $(foreach lib,$(5),--lib $(lib)) $(foreach port,$(7),--remove-port $(port)) \
+		-o $(6)/in/ref.v --findings $(6)/in/findings.txt $(2) > $(6)/ref.log 2>&1 || { tail -20 $(6)/ref.log; exit 1; }
 	@cp $(3) $(6)/in/net.v
 	@cp -r $(4) $(6)/in/stages
 	@{ echo "input_paths:"; \
@@ -108,10 +158,15 @@ define prove-equal
 	   echo "clock: ['clk']"; \
 	   echo "reset: {rst_n: 0}"; \
 	   echo "reset_cycles: 4"; \
+	   $(if $(strip $(8)),echo "constants: {$(subst @, ,$(subst $(space),$(comma) ,$(strip $(foreach input,$(8),$(input):@0))))}";) \
 	   echo "hints: ['in/stages']"; \
-	   echo "threads: $(THREADS)"; \
-	   echo "budget_wall_s: 900"; } > $(6)/job.yaml
-	@cd $$(realpath $(6)) && $(EQUIV_EXE) --config job.yaml > equiv.log 2>&1 || { tail -5 equiv.log; exit 1; }
-	@grep -h "Verdict" $(6)/equiv.log
+	   echo "threads: $(EQUIV_THREADS)"; \
+	   echo "budget_wall_s: $(EQUIV_BUDGET_S)"; } > $(6)/job.yaml
+	@cd $$(realpath $(6)) && start=$$(date +%s) \
+		&& { timeout $(EQUIV_TIMEOUT_S) $(EQUIV_EXE) --config job.yaml > equiv.log 2>&1 \
+		     || { tail -5 equiv.log; echo "equivalence failed after $$(($$(date +%s) - start)) s"; exit 1; }; } \
+		&& grep -h "Verdict" equiv.log > verdict.txt \
+		&& echo "equivalence proved in $$(($$(date +%s) - start)) s" >> verdict.txt
+	@cat $(6)/verdict.txt
 endef
 comma := ,
