@@ -73,8 +73,8 @@ module fpk_claim
   assign records_ahead = {1'b0, stage_a_valid} + {1'b0, stage_b_valid};
   assign entries_ahead = {1'b0, stage_a_valid & ~stage_a_marked} + {1'b0, stage_b_valid & ~stage_b_marked};
 
-  // A quad written back before its claim takes no entry, so it never waits
-  // for the table, which is what lets a full table drain.
+  // A quad written back before its claim takes no entry, so it does not wait
+  // for room in the table.
   assign head_pop = head_valid
                     & (~head_home
                        | (record_room[records_ahead] & (head_marked | entry_room[entries_ahead])));

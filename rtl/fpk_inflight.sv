@@ -205,19 +205,24 @@ module fpk_inflight
     return (bits & (bits - ENTRIES'(1))) == '0;
   endfunction
 
-  function automatic logic holds_quad(input logic [AGE_BITS-1:0] quad_age,
+  // Everything the check reads is an argument, so that it sees sampled values.
+  function automatic logic holds_quad(input logic [ENTRIES-1:0] entry_valid,
+                                      input logic [ENTRIES-1:0][AGE_BITS-1:0] entry_age,
+                                      input logic [ENTRIES-1:0][LOCATION_BITS-1:0] entry_location,
+                                      input logic [AGE_BITS-1:0] quad_age,
                                       input logic [LOCATION_BITS-1:0] quad_location);
     logic found;
     found = 1'b0;
     for (int entry = 0; entry < ENTRIES; entry++)
-      found = found | (valid[entry] & age[entry] == quad_age & location[entry] == quad_location);
+      found = found | (entry_valid[entry] & entry_age[entry] == quad_age
+                       & entry_location[entry] == quad_location);
     return found;
   endfunction
 
   inflight_alloc_has_room: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     alloc_valid |-> free_select != '0);
   inflight_alloc_new_quad: assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    alloc_valid |-> !holds_quad(alloc_age, alloc_location));
+    alloc_valid |-> !holds_quad(valid, age, location, alloc_age, alloc_location));
   inflight_free_count: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     int'(free_count) == free_entries(valid));
   inflight_one_hit_lane0: assert property (@(posedge clk) disable iff (reset !== 1'b0)
