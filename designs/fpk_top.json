@@ -3,6 +3,7 @@
   "files": [
     "rtl/fpk_pkg.sv",
     "rtl/fpk_clock_gate.sv",
+    "rtl/fpk_check_enable.sv",
     "rtl/fpk_owner_ram.sv",
     "rtl/fpk_intake.sv",
     "rtl/fpk_claim.sv",

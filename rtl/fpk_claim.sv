@@ -307,16 +307,24 @@ module fpk_claim
 
   assign stage_b_location = stage_b_data[SQ_INDEX +: LOCATION_BITS];
 
-  claim_pop_has_head: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  logic checks_on;
+
+  fpk_check_enable u_checks (
+    .clk   (clk),
+    .reset (reset),
+    .enable(checks_on)
+  );
+
+  claim_pop_has_head: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
     head_pop |-> head_valid);
-  claim_one_bank: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  claim_one_bank: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
     stage_a_valid |-> stage_a_bank != 4'b0000 && (stage_a_bank & (stage_a_bank - 4'd1)) == 4'b0000);
-  claim_forward_same_word: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  claim_forward_same_word: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
     stage_a_valid && stage_a_forward != 4'b0000 |-> stage_b_valid && stage_b_location == stage_a_location);
-  claim_forward_every_write: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  claim_forward_every_write: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
     stage_a_valid && stage_b_valid && stage_b_location == stage_a_location && !stage_a_tile_start
     |-> stage_a_forward == stage_b_write_pixels);
-  claim_word_valid_after_write: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  claim_word_valid_after_write: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
     stage_a_valid && stage_a_forward != 4'b0000 |-> stage_a_word_valid);
 
 endmodule

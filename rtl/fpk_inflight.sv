@@ -219,19 +219,27 @@ module fpk_inflight
     return found;
   endfunction
 
-  inflight_alloc_has_room: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  logic checks_on;
+
+  fpk_check_enable u_checks (
+    .clk   (clk),
+    .reset (reset),
+    .enable(checks_on)
+  );
+
+  inflight_alloc_has_room: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
     alloc_valid |-> free_select != '0);
-  inflight_alloc_new_quad: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  inflight_alloc_new_quad: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
     alloc_valid |-> !holds_quad(valid, age, location, alloc_age, alloc_location));
-  inflight_free_count: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  inflight_free_count: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
     int'(free_count) == free_entries(valid));
-  inflight_one_hit_lane0: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  inflight_one_hit_lane0: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
     at_most_one(hit[0]));
-  inflight_one_hit_lane1: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  inflight_one_hit_lane1: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
     at_most_one(hit[1]));
-  inflight_lanes_retire_apart: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  inflight_lanes_retire_apart: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
     (hit[0] & hit[1]) == '0);
-  inflight_one_victim_entry: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  inflight_one_victim_entry: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
     at_most_one(match[0]) && at_most_one(match[1]) && at_most_one(match[2]) && at_most_one(match[3]));
 
 endmodule

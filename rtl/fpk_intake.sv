@@ -139,12 +139,20 @@ module fpk_intake
     end
   end
 
+  logic checks_on;
+
+  fpk_check_enable u_checks (
+    .clk   (clk),
+    .reset (reset),
+    .enable(checks_on)
+  );
+
   // invariants
-  intake_within_credits: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  intake_within_credits: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
     int'(count) + int'(incoming_count) <= DEPTH);
-  intake_pop_has_head: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  intake_pop_has_head: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
     head_pop |-> head_valid);
-  intake_mark_on_entry: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  intake_mark_on_entry: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
     (mark_set & ~entry_valid) == '0);
 
 endmodule

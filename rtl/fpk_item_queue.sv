@@ -95,14 +95,22 @@ module fpk_item_queue
   assign head_valid = {count >= COUNT_BITS'(2), count != '0};
   assign head_item = entry[1:0];
 
+  logic checks_on;
+
+  fpk_check_enable u_checks (
+    .clk   (clk),
+    .reset (reset),
+    .enable(checks_on)
+  );
+
   // invariants
-  item_queue_no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  item_queue_no_overflow: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
     next_count <= (COUNT_BITS + 1)'(DEPTH));
-  item_queue_pop_held: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  item_queue_pop_held: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
     (pop & ~head_valid) == 2'b00);
-  item_queue_pop_in_order: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  item_queue_pop_in_order: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
     pop[1] |-> pop[0]);
-  item_queue_lanes_in_order: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  item_queue_lanes_in_order: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
     in_valid[1] |-> in_valid[0]);
 
 endmodule

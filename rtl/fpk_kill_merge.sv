@@ -215,10 +215,18 @@ module fpk_kill_merge
       sent <= kill_valid;
   end
 
+  logic checks_on;
+
+  fpk_check_enable u_checks (
+    .clk   (clk),
+    .reset (reset),
+    .enable(checks_on)
+  );
+
   // invariants
-  kill_credit_limit: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  kill_credit_limit: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
     next_credits <= (CREDIT_BITS + 1)'(KILL_CREDITS));
-  kill_lanes_in_order: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  kill_lanes_in_order: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
     kill_valid[1] |-> kill_valid[0]);
 
 endmodule

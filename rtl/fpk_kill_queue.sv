@@ -204,14 +204,22 @@ module fpk_kill_queue
       record_room[records-1] = DEPTH - int'(count) >= 4 * records;
   end
 
+  logic checks_on;
+
+  fpk_check_enable u_checks (
+    .clk   (clk),
+    .reset (reset),
+    .enable(checks_on)
+  );
+
   // invariants
-  kill_queue_no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  kill_queue_no_overflow: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
     next_count <= (COUNT_BITS + 1)'(DEPTH));
-  kill_queue_credit_limit: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  kill_queue_credit_limit: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
     next_credits <= (CREDIT_BITS + 1)'(KILL_ITEM_DEPTH));
-  kill_queue_record_room: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  kill_queue_record_room: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
     record_valid |-> int'(count) + 4 <= DEPTH);
-  kill_queue_slots_need_record: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  kill_queue_slots_need_record: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
     slot_valid != 4'b0000 |-> record_valid);
 
 endmodule

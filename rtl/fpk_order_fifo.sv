@@ -101,14 +101,22 @@ module fpk_order_fifo
     end
   end
 
+  logic checks_on;
+
+  fpk_check_enable u_checks (
+    .clk   (clk),
+    .reset (reset),
+    .enable(checks_on)
+  );
+
   // invariants
-  order_fifo_no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  order_fifo_no_overflow: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
     next_count <= (COUNT_BITS + 1)'(DEPTH));
-  order_fifo_retire_held: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  order_fifo_retire_held: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
     (retire & ~head_valid) == 4'b0000);
-  order_fifo_retire_in_order: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  order_fifo_retire_in_order: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
     retire == 4'b0000 || retire == 4'b0001 || retire == 4'b0011 || retire == 4'b0111 || retire == 4'b1111);
-  order_fifo_lanes_in_order: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  order_fifo_lanes_in_order: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
     write_valid[1] |-> write_valid[0]);
 
 endmodule

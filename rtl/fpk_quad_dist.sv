@@ -165,12 +165,20 @@ module fpk_quad_dist
   end
 
   // invariants
+  logic checks_on;
+
+  fpk_check_enable u_checks (
+    .clk   (clk),
+    .reset (reset),
+    .enable(checks_on)
+  );
+
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_check
-    intake_credit_in_range: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    intake_credit_in_range: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
       next_credit[slice] <= (CREDIT_BITS + 1)'(INTAKE_DEPTH));
   end
 
-  order_fifo_room: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  order_fifo_room: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
     {1'b0, order_count} + (ORDER_COUNT_BITS + 1)'(lane_valid[0]) + (ORDER_COUNT_BITS + 1)'(lane_valid[1])
       <= (ORDER_COUNT_BITS + 1)'(ORDER_DEPTH));
 

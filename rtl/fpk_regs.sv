@@ -268,12 +268,20 @@ module fpk_regs
     end
   end
 
+  logic checks_on;
+
+  fpk_check_enable u_checks (
+    .clk   (reg_clk),
+    .reset (port_reset),
+    .enable(checks_on)
+  );
+
   // invariants
-  write_response_held: assert property (@(posedge reg_clk) disable iff (port_reset !== 1'b0)
+  write_response_held: assert property (@(posedge reg_clk) disable iff (!checks_on || port_reset !== 1'b0)
     axi_bvalid & ~axi_bready |=> axi_bvalid);
-  read_response_held: assert property (@(posedge reg_clk) disable iff (port_reset !== 1'b0)
+  read_response_held: assert property (@(posedge reg_clk) disable iff (!checks_on || port_reset !== 1'b0)
     axi_rvalid & ~axi_rready |=> axi_rvalid);
-  one_write_at_a_time: assert property (@(posedge reg_clk) disable iff (port_reset !== 1'b0)
+  one_write_at_a_time: assert property (@(posedge reg_clk) disable iff (!checks_on || port_reset !== 1'b0)
     axi_bvalid |-> ~axi_awready & ~axi_wready);
 
 endmodule

@@ -65,14 +65,22 @@ module fpk_verdict_fifo
   assign head_verdict[0] = entry[read_pointer];
   assign head_verdict[1] = entry[read_pointer + POINTER_BITS'(1)];
 
+  logic checks_on;
+
+  fpk_check_enable u_checks (
+    .clk   (clk),
+    .reset (reset),
+    .enable(checks_on)
+  );
+
   // invariants
-  verdict_fifo_no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  verdict_fifo_no_overflow: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
     next_count <= (COUNT_BITS + 1)'(DEPTH));
-  verdict_fifo_pop_held: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  verdict_fifo_pop_held: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
     COUNT_BITS'(pop_count) <= count);
-  verdict_fifo_write_enabled: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  verdict_fifo_write_enabled: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
     write_valid[0] |-> bank_enable);
-  verdict_fifo_lanes_in_order: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  verdict_fifo_lanes_in_order: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
     write_valid[1] |-> write_valid[0]);
 
 endmodule

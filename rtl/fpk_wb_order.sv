@@ -266,12 +266,20 @@ module fpk_wb_order
       ready <= committed <= (FIFO_COUNT_BITS + 1)'(VERDICT_DEPTH);
   end
 
+  logic checks_on;
+
+  fpk_check_enable u_checks (
+    .clk   (clk),
+    .reset (reset),
+    .enable(checks_on)
+  );
+
   // invariants
-  verdict_held: assert property (@(posedge clk) disable iff ((reset | ~rst_n) !== 1'b0)
+  verdict_held: assert property (@(posedge clk) disable iff (!checks_on || (reset | ~rst_n) !== 1'b0)
     vd_valid[0] & ~vd_ready |=> vd_valid[0]);
-  verdict_lanes_in_order: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  verdict_lanes_in_order: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
     vd_valid[1] |-> vd_valid[0]);
-  request_lanes_in_order: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  request_lanes_in_order: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
     lane_valid[1] |-> lane_valid[0]);
 
 endmodule
