@@ -170,3 +170,20 @@ define prove-equal
 	@cat $(6)/verdict.txt
 endef
 comma := ,
+
+# ---- Four-state simulation of the project's own checks ----
+# One run of the simulator on a file list, with a fixed seed and thread
+# count. It fails when the simulator stops on $error, a failed assertion or
+# a file it cannot read, and when it runs past the time-out.
+#   $(1) file list, $(2) top module, $(3) log
+FOUR_STATE_THREADS := 4
+FOUR_STATE_TIMEOUT_S := 900
+
+define four-state
+	@echo "four-state simulation of $(2), log in $(3)"
+	@mkdir -p $(dir $(3))
+	@timeout $(FOUR_STATE_TIMEOUT_S) $(SIM_EXE) sim -f $(1) --top $(2) --seed 1 --threads $(FOUR_STATE_THREADS) \
+		> $(3) 2>&1 \
+		|| { grep -v ': warning: ' $(3) | tail -20; exit 1; }
+endef
+# ---- end of the four-state block ----
