@@ -166,9 +166,13 @@ $(SLICE_RESULTS)/6_final.odb: $(SLICE)/final.sums
 	$(call layout,$(SLICE_CONFIG),$(SLICE),$(SLICE_NETLIST),do-finish do-gds,$(SLICE)/final.log)
 	@test -s $(SLICE_RESULTS)/6_final.def && test -s $(SLICE_RESULTS)/6_final.gds
 
+# The GDS is written again without its time stamps, so that the same
+# layout always gives the same file, which sign-off records at each level.
 $(SLICE)/final/fpk_slice.gds $(SLICE)/final/fpk_slice.def &: $(SLICE_RESULTS)/6_final.odb
 	@mkdir -p $(@D)
-	cp $(SLICE_RESULTS)/6_final.gds $(SLICE)/final/fpk_slice.gds
+	$(PYTHON) -c "import klayout.db as db, sys; layout = db.Layout(); layout.read(sys.argv[1]); \
+		options = db.SaveLayoutOptions(); options.gds2_write_timestamps = False; layout.write(sys.argv[2], options)" \
+		$(SLICE_RESULTS)/6_final.gds $(SLICE)/final/fpk_slice.gds
 	cp $(SLICE_RESULTS)/6_final.def $(SLICE)/final/fpk_slice.def
 
 final-slice: $(SLICE)/final/fpk_slice.gds $(SLICE)/final/fpk_slice.def
@@ -218,6 +222,9 @@ include flow/fpk_top/top.mk
 
 # Floorplan and scan targets
 include scripts/checks.mk
+
+# The project's own sign-off scripts
+include scripts/own_checks.mk
 
 # Continuous integration, the README's test command
 .PHONY: ci

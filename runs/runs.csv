@@ -8,3 +8,25 @@ slice-place-4,fpk_slice,placement,27.1,0.0,15.8,,,6205
 slice-place-5,fpk_slice,placement,12.6,0.0,13.4,,,6207
 slice-place-6,fpk_slice,placement,18.0,0.0,13.5,,,6246
 slice-cts-trial,fpk_slice,clock tree (trial on a copy),30.1,0.0,13.7,,,6337
+slice-cts-1,fpk_slice,clock tree,39.1,0.0,20.0,,,
+slice-cts-2,fpk_slice,clock tree,40.6,0.0,19.7,,,6560
+slice-route-1,fpk_slice,global route,13.7,,,0,2,
+slice-route-2,fpk_slice,detailed route,18.3,0.0,-46.3,0,0,6603
+slice-route-3,fpk_slice,detailed route,23.6,0.0,17.7,0,0,6603
+slice-signoff-1,fpk_slice,sign-off,31.1,0.0,17.0,,0,6603
+slice-route-4,fpk_slice,detailed route,48.1,0.0,18.2,0,0,5429
+slice-signoff-2,fpk_slice,sign-off,57.6,0.0,17.5,,0,5429
+slice-route-5,fpk_slice,detailed route,38.8,0.0,14.6,0,0,5475
+slice-signoff-3,fpk_slice,sign-off,49.9,0.0,13.7,,0,5475
+top-place-6,fpk_top,placement,10.7,0.0,19.2,,,91512
+top-cts-1,fpk_top,clock tree,-131.0,-89028.2,4.9,,,
+top-cts-2,fpk_top,clock tree,-52.7,-55.4,15.0,,,
+top-route-1,fpk_top,detailed route,,,,,0,
+top-route-2,fpk_top,detailed route,20.8,0.0,-2.0,,,
+top-route-3,fpk_top,detailed route,22.4,0.0,-0.8,,,
+top-route-4,fpk_top,detailed route,12.5,0.0,4.5,,24,
+top-route-5,fpk_top,detailed route,15.4,0.0,-3.3,,24,
+top-route-6,fpk_top,detailed route,14.8,0.0,2.6,,16,
+top-route-7,fpk_top,detailed route,29.5,0.0,-4.1,,0,
+top-route-8,fpk_top,detailed route,7.2,0.0,3.4,33,0,91980
+slice-signoff-4,fpk_slice,sign-off,49.9,0.0,13.7,,0,5475

@@ -7,3 +7,16 @@ source $::env(FLOW_LIB_DIR)/clock.tcl
 set_wire_rc -clock -layer M5
 
 detach_macro_clocks fakeregfile_64x64 $::env(OBJECTS_DIR)/macro_clocks.txt
+
+# Port buffer on scan_en
+# Placement buffers no input under case analysis, which leaves scan_en, an
+# input that switches in shift, driving a flip-flop and four buffers
+# straight from its pin. It gets a buffer just inside the core below the
+# pin.
+set block [ord::get_db_block]
+set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+set pin_box [[$block findBTerm scan_en] getBBox]
+set buffer_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $unit}]
+set buffer_y [expr {[[$block getCoreArea] yMax] / double($unit) - 1.0}]
+insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net scan_en -location [list $buffer_x $buffer_y] \
+    -buffer_name scan_en_port_buffer -net_name scan_en_buffered

@@ -27,8 +27,13 @@ foreach mterm [$master getMTerms] {
 }
 set pin_y [expr {([$first_pin yMin] + [$first_pin yMax]) / 2.0 / $unit}]
 
+# The macros' M4 obstructions cover their whole height and count as wide
+# metal, which needs 0.072 um to the next shape, so the upper macro of a
+# stack keeps that much space before it is snapped to the track grid.
+# Snapped straight onto the grid, the two stood 0.032 um apart.
+set wide_m4_spacing 0.072
 set lower_y [expr {[snap_up [expr {$core_lly + $pin_y}] $m4_pitch $m4_offset] - $pin_y}]
-set upper_y [expr {[snap_up [expr {$lower_y + $height + $pin_y}] $m4_pitch $m4_offset] - $pin_y}]
+set upper_y [expr {[snap_up [expr {$lower_y + $height + $wide_m4_spacing + $pin_y}] $m4_pitch $m4_offset] - $pin_y}]
 
 # Flush with the core's west and east edges, so that no short rows are
 # left outside the stacks

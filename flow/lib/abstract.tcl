@@ -18,7 +18,13 @@ foreach inst [$block getInsts] {
         break
     }
 }
-if {$placed} {
+
+# A routed layout is extracted, and its parasitics are handed off too
+if {[info exists ::env(ABSTRACT_RULES)] && $::env(ABSTRACT_RULES) ne ""} {
+    extract_parasitics -ext_model_file $::env(ABSTRACT_RULES)
+    write_spef $::env(ABSTRACT_SPEF)
+    read_spef $::env(ABSTRACT_SPEF)
+} elseif {$placed} {
     estimate_parasitics -placement
 }
 
