@@ -4,15 +4,11 @@
 import klayout.lay as lay
 
 # ASAP7 stream numbers of the routing layers, with a colour each
+# Only the first metal is drawn, which shows where the cells stand and
+# leaves the macros' places empty. At a few hundred pixels the wires of the
+# upper layers would cover everything.
 layers = [
-    ("M2", "20/0", 0x9a9a9a),
-    ("M3", "30/0", 0x3f7fd0),
-    ("M4", "40/0", 0x3fb060),
-    ("M5", "50/0", 0xd07030),
-    ("M6", "60/0", 0xb040b0),
-    ("M7", "70/0", 0x30b0b0),
-    ("M8", "80/0", 0x808020),
-    ("M9", "90/0", 0x602080),
+    ("M1", "19/0", 0x4f6f9f, True),
 ]
 
 view = lay.LayoutView()
@@ -23,13 +19,13 @@ view.load_layout(gds, 0)
 view.max_hier()
 view.clear_layers()
 
-for name, source, colour in layers:
+for name, source, colour, filled in layers:
     node = lay.LayerPropertiesNode()
     node.name = name
     node.source = source
     node.fill_color = colour
     node.frame_color = colour
-    node.dither_pattern = 1
+    node.dither_pattern = 0 if filled else 1
     view.insert_layer(view.end_layers(), node)
 
 view.zoom_fit()
