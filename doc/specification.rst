@@ -406,7 +406,7 @@ In-flight table size
 ~~~~~~~~~~~~~~~~~~~~
 
 ``INFLIGHT_ENTRIES`` sets how many claimed quads a slice can hold until their
-writebacks. The accepted range is 96 to 128, and the plan is 128. The front
+writebacks. The accepted range is 96 to 128, and the slice has 96. The front
 end keeps fewer than 1,024 quads outstanding, which is fewer than 128 per
 slice on average, so 128 entries fill only when the spread is uneven.
 With 96 entries a slice fills once more than 768 quads are outstanding in
@@ -415,11 +415,18 @@ all, which at 2 quads per cycle is a shading latency above 384 cycles, and
 
 An entry holds the age (11 bits), the location (8 bits), the live pixels (4)
 and a valid bit, 24 flip-flops. Three ports compare all entries (two
-writeback lookups and the kill confirm). At 128 entries the table holds about
-3,100 of the slice's estimated 4,200 flip-flops, so it decides the slice's
-area. We keep 128 if the first synthesis leaves the slice within the area
-estimate in the Floorplan section below. Otherwise we reduce the size in
-steps of 16, not below 96. The size is reported in ``CONFIG[7:0]``.
+writeback lookups and the kill confirm). At 128 entries the table held 3,211
+of the slice's 4,363 flip-flops in the first synthesis (``slice-synth-1``),
+so it decides the slice's area. The rule was to keep 128 if that synthesis
+left the slice within the area estimate, and otherwise to reduce the size in
+steps of 16, not below 96. ``slice-synth-1`` gave 34,262 cells per slice,
+against about 22,000 instances estimated for the partition and the 19,200
+cells (3,000 um2) that the first floorplan was sized for. The table was
+therefore cut to 96 entries, which comes nearest the estimate that the
+accepted range allows. At 96 entries the synthesis that the core is sized
+from gave 27,653 cells, 3,562 of them flip-flops, and the synthesis of the
+slice's sign-off run ``slice-signoff-4`` gave 27,649. That run passed at
+51.2% routed utilization. The size is reported in ``CONFIG[7:0]``.
 
 .. list-table::
    :header-rows: 1
@@ -427,13 +434,13 @@ steps of 16, not below 96. The size is reported in ``CONFIG[7:0]``.
    * - First synthesis of ``fpk_slice``
      - Value
    * - Cells, ``INFLIGHT_ENTRIES`` = 128
-     - to be measured
+     - 34,262, macros aside (``slice-synth-1``)
    * - Standard-cell area, ``INFLIGHT_ENTRIES`` = 128
-     - to be measured
+     - 4,465 um2 (``slice-synth-1``)
    * - Share of ``fpk_inflight`` in that area
      - to be measured
    * - ``INFLIGHT_ENTRIES`` chosen
-     - 128 until the count above is in
+     - 96
 
 Clocks
 ------
@@ -665,7 +672,7 @@ outside the slice 60% of the period in both directions.
 The outside share holds the top register's clock-to-output, the top's logic
 on the path and the long wire. That logic is the slice decode of the quad
 valids on the way in, and the choice of slice for each verdict lane on the
-way out. For a back-row slice the wire crosses the front row, which is 110 um
+way out. For a back-row slice the wire crosses the front row, which is 120 um
 of M7 between repeaters, and it can be up to about 400 um long in all, about
 160 ps at 0.4 ps per um. The inside share holds
 only a port buffer and a short wire to the register. An even split would
@@ -680,8 +687,8 @@ checks the real crossings.
 Floorplan
 ---------
 
-The slice and the top are sized for their routed area. Every number below is
-an estimate until the layout reports it.
+The slice and the top are sized for their routed area. The sizes are derived
+from synthesis, and each routed figure names the run that measured it.
 
 Slice
 ~~~~~
@@ -693,42 +700,46 @@ Slice
      - Area (um2)
      - Basis
    * - Standard cells at synthesis
-     - 3,000
-     - 4,200 scan flip-flops and 15,000 other cells
+     - 3,604
+     - 27,653 cells at 96 in-flight entries, 3,562 of them flip-flops
+   * - Scan flip-flops in place of plain ones
+     - 312
+     - 3,562 at 0.0875 um2 each
    * - Growth to routing, 15%
-     - 450
+     - 587
      - placement repair, clock tree, scan
    * - Hold buffers at the macros
      - 170
      - 568 macro inputs, about five ``HB1xp67`` each
-   * - Tap cells
-     - 50
+   * - Tap cells and end caps
+     - 60
      - estimate
    * - Macros
      - 936
      - 4 x 8.36 x 28 um
    * - Total
-     - 4,606
+     - 5,669
      -
    * - Core at 53%
-     - 8,690
-     - 82 x 106 um, 1.29:1
+     - 10,696
+     - 90.72 x 117.99 um, 1.30:1
 
-Utilization counts standard cells, taps and macros over the core. The core is
-82 x 106 um, snapped to the 0.27 um rows and 0.054 um sites, and the outline
-is 1.08 um larger on each side (84.16 x 108.16 um).
+Utilization counts standard cells, taps and macros over the core. The first
+row comes from the synthesis at 96 entries that the core is sized from. The
+core is 90.72 x 117.99 um (1,680 sites of 0.054 um by 437 rows of 0.27 um),
+and the outline is 1.08 um larger on each side (92.88 x 120.15 um).
 
 The four macros stand in two stacks of two against the south edge, 56 um tall
 plus halos. The west stack stands flush with the west edge of the core and
 is mirrored so that its pins face east, and the east stack stands flush with
 the east edge facing west. Both face the claim logic, which fills the band of
-about 65 um between the two pin edges. Standing flush leaves no short rows
+about 74 um between the two pin edges. Standing flush leaves no short rows
 outside the stacks, because a row shorter than about 14 um beside a macro
 gets no taps. The halos leave the pin sides 2 um for pin access and the hold
 buffers.
 
 The in-flight table and the writeback checker fill the band to the north of
-the macros, about 48 um high, where the claim logic below and the pins above
+the macros, about 60 um high, where the claim logic below and the pins above
 are both close. The intake queue, the kill queue and all 149 slice pins are
 on the north edge. The pins are on M5, spread evenly a little over 0.5 um
 apart, with the quad intake and kill items over the west half and the
@@ -741,9 +752,9 @@ reset and scan pins are at the north-west corner.
    * - Slice figure (routed)
      - Value
    * - Utilization
-     - to be measured
+     - 51.2% (``slice-signoff-4``)
    * - Standard-cell area
-     - to be measured
+     - 4,539 um2 with taps, the 5,475 um2 of cells, taps and macros less the macros (``slice-signoff-4``)
    * - Hold buffers at the macros
      - to be measured
 
@@ -766,11 +777,13 @@ clock gate, the reset pipeline and scan control.
    * - West column
      - 15
    * - Four slice outlines
-     - 4 x 84.16
+     - 4 x 92.88
    * - Three channels between slice columns
      - 3 x 12
+   * - Core's east edge snapped to the next site
+     - 0.03
    * - Total
-     - 389.8, about 390
+     - 424.71
 
 .. list-table::
    :header-rows: 1
@@ -780,17 +793,19 @@ clock gate, the reset pipeline and scan control.
    * - Core margin, south
      - 1.08
    * - Two slice outlines
-     - 2 x 108.16
-   * - Channel between the rows
-     - 6.6
-   * - North strip, with the core margin
-     - 18
+     - 2 x 120.15
+   * - Channel between the rows, 25 rows
+     - 6.75
+   * - North strip, 62 rows, with the core margin
+     - 17.82
    * - Total
-     - 242
+     - 265.95
 
-The outline is 390 x 242 um, 1.61:1. The channel between the rows takes what
-is left, about 6.6 um, which is enough for the back row's pins to climb to M6
-and M7 and for their first repeaters. The channels between slice columns hold
+The outline is 424.71 x 265.95 um, 1.60:1. The top's layout settings derive
+it from the slice's abstract, with the slice columns on the M5 pitch so that
+the slices' pins fall on the top's tracks. The channel between the rows is
+6.75 um, which is enough for the back row's pins to climb to M6 and M7 and
+for their first repeaters. The channels between slice columns hold
 no cells. Their rows would be shorter than 14 um beside a macro and would get
 no taps. They carry routes and power only, and they take the full 12 um to
 bring the outline to 1.6:1.
@@ -798,13 +813,13 @@ bring the outline to 1.6:1.
 The back-row slices' pins face the channel between the rows. Their wires
 climb to M6 and M7 there and cross the front row to the strip. Repeaters can
 stand only in that channel, in the strip and in the west column, so the
-longest unbuffered run is the front-row crossing on M7, about 110 um. About
+longest unbuffered run is the front-row crossing on M7, about 120 um. About
 560 signal wires cross the front row, which uses about one M7 track in ten
 over the four front slices.
 
 All four wide interfaces are on the north edge in the pin order file's
-order, 233 pins on 390 um. The register port, the clock, the reset and scan
-are on the west edge, 149 pins on 242 um.
+order, 233 pins on 424.71 um. The register port, the clock, the reset and
+scan are on the west edge, 149 pins on 265.95 um.
 
 .. list-table::
    :header-rows: 1
@@ -812,9 +827,9 @@ are on the west edge, 149 pins on 242 um.
    * - Top figure (routed)
      - Value
    * - Outline
-     - to be measured
+     - 424.71 x 265.95 um, 1.60:1 (``top-route-8``)
    * - Widest channel
-     - to be measured
+     - 12.000 um between slice columns, 6.75 um between the rows (``top-route-8``)
    * - Utilization of the strip and column
      - to be measured
 
@@ -845,6 +860,15 @@ each slice's M5 supply pins through via stacks where its M8 straps cross
 them, and its own cells through M5 and M6 straps. The top is fed at bump
 sites on its M9 straps, not over every strap.
 
+The bumps stand in two square arrays with a pitch of 50 um, one for each
+rail. The first VDD bump is 25 um from the die's south-west corner in both
+directions, and the VSS array is offset from the VDD array by half a pitch
+both ways, so that neighbouring bumps are about 35 um apart. Each bump has
+a 16 um pad, which lands on the M9 straps of its own rail beneath it. The
+M8 and M9 straps are 1.6 um wide, in pairs every 10.8 um. For the
+sign-off's drop analysis each bump is a row of feed points 4 um apart along
+every strap of its rail under the pad.
+
 The static drop is limited to 2% of 0.63 V (12.6 mV) per rail, and the two
 levels share it out as 0.5% (3.2 mV) inside a slice and 1.5% (9.5 mV) in the
 top. A cell in a slice sees the drop in the top's grid from the bump to the
@@ -867,9 +891,9 @@ within the slice's 3.2 mV.
    * - Power figure (workload activity)
      - Value
    * - Slice power, macros included
-     - to be measured
+     - 31.8 mW, 26.8 mW of it in the four macros (``slice-signoff-4``), estimate
    * - Worst static drop in a slice
-     - to be measured
+     - 2.20 mV, 0.31% (``slice-signoff-4``), estimate
    * - Block power
      - to be measured
    * - Worst static drop in the top
@@ -888,9 +912,10 @@ from ``scan_in[i]`` through a share of the top's flip-flops and through chain
 same length. Chains are stitched by location after the first global
 placement. A slice's chains start and end at its north-west corner.
 
-With 4,200 flip-flops per slice, a slice chain is about 2,100 long, and a
-top chain adds about a sixteenth of the top's own flip-flops. A pattern then
-takes a little more than 2,100 shift cycles, about 22 us at 100 MHz.
+With 3,562 flip-flops per slice (the placed netlist of ``eq-placed-96``), a
+slice chain is about 1,780 long, and a top chain adds about a sixteenth of
+the top's own 2,238 flip-flops (``top-route-8``), about 140. A pattern then
+takes about 1,920 shift cycles, about 19 us at 100 MHz.
 
 .. list-table::
    :header-rows: 1
