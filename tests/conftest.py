@@ -31,6 +31,8 @@ def bench_binary():
     missing = [str(path) for path in sources if not path.exists()]
     assert not missing, f"bench sources missing: {missing}"
     if not BENCH.exists() or BENCH.stat().st_mtime < max(path.stat().st_mtime for path in sources):
+        # The simulator makes its build folder but not the folders above it
+        BENCH_DIR.mkdir(parents=True, exist_ok=True)
         command = ["verilator", "--binary", "--timing", "-j", "4", "--build-jobs", "4", "-Wno-fatal", "-Wno-lint",
                    "-Wno-style", "--top-module", "fpk_tb", "--Mdir", str(BENCH_DIR), "-o", "Vfpk_tb"]
         command += [str(path) for path in sources]
