@@ -43,7 +43,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 16,
+    "seconds": 21,
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",

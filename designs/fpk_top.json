@@ -43,7 +43,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 16,
+    "seconds": 21,
     "plusargs": [
       "+test=workload",
       "+test=same_location",

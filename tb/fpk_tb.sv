@@ -193,6 +193,9 @@ module fpk_tb;
     quad_t  quad;
     longint serial;
     bit     alone;
+    int     writeback_low;
+    int     writeback_high;
+    bit     stray;
   } quad_entry_t;
 
   quad_entry_t quad_queue[$];
@@ -205,6 +208,17 @@ module fpk_tb;
   longint      accept_cycle[longint];
   bit          awaiting_writeback[longint];
   int          outstanding_in_buffer[2] = '{0, 0};
+
+  // Writeback of the quads pushed from now on: -1 leaves it to the run's
+  // automatic writebacks, -2 leaves it to the test, and 0 or more gives the
+  // range of delays after acceptance. A stray names the quad's age, index
+  // and buffer in another slice, in the cycle after its acceptance.
+  int          push_writeback_low = -1;
+  int          push_writeback_high = -1;
+  int          push_stray_percent = 0;
+  longint      companion[longint];
+  int          companion_delay = 60;
+  bit          companion_hold = 1;
 
   function automatic void place(int slice, int index, output bit [4:0] qx, output bit [4:0] qy);
     bit [2:0] s;
@@ -227,6 +241,9 @@ module fpk_tb;
     entry.quad.tile_start = tile_start;
     entry.serial = next_serial;
     entry.alone = alone;
+    entry.writeback_low = push_writeback_low;
+    entry.writeback_high = push_writeback_high < push_writeback_low ? push_writeback_low : push_writeback_high;
+    entry.stray = push_stray_percent > 0 && chance(push_stray_percent);
     next_age = next_age + 11'd1;
     next_serial++;
     quad_of[entry.serial] = entry.quad;
@@ -242,10 +259,20 @@ module fpk_tb;
     return push_quad_xy(qx, qy, buffer, coverage, tile_start, alone);
   endfunction
 
-  // The front end rules hold the stream back: fewer than 1,024 quads
-  // outstanding, and a tile start only once its buffer is written back.
+  function automatic int slice_of(bit [4:0] qx, bit [4:0] qy);
+    return int'({qy[0], qx[1:0]});
+  endfunction
+
+  function automatic int index_of(bit [4:0] qx, bit [4:0] qy);
+    return int'({qy[4:1], qx[4:2]});
+  endfunction
+
+  // The front end rules hold the stream back: the ages of outstanding quads
+  // within 1,024 consecutive ages, and a tile start only once its buffer is
+  // written back. Serial numbers and ages advance together.
   function automatic bit quad_may_go(quad_entry_t entry, int lane, quad_entry_t first);
-    if (awaiting_writeback.num() + lane >= 1000) return 0;
+    longint oldest;
+    if (awaiting_writeback.first(oldest) && entry.serial - oldest >= 1024) return 0;
     if (entry.quad.tile_start) begin
       if (outstanding_in_buffer[entry.quad.buffer] != 0) return 0;
       if (lane == 1 && first.quad.buffer == entry.quad.buffer) return 0;
@@ -895,6 +922,7 @@ module fpk_tb;
     expected_verdicts.delete();
     pending_kills_of.delete();
     awaiting_writeback.delete();
+    companion.delete();
     outstanding_in_buffer[0] = 0;
     outstanding_in_buffer[1] = 0;
     writeback_list.delete();
@@ -1056,6 +1084,22 @@ module fpk_tb;
   // ---------------------------------------------------------------------
   // Input transfers
 
+  // A kill that is not dropped leaves before 40 more quads have been
+  // accepted after its claimer. Kills are in claim order, so the oldest
+  // required one is enough.
+  function automatic void check_kill_age();
+    foreach (expected_kills[i]) begin
+      if (expected_kills[i].droppable) continue;
+      if (quads_accepted - expected_kills[i].claimer_index >= 40 && !expected_kills[i].late) begin
+        expected_kills[i].late = 1;
+        fail($sformatf("kill-out: kill %s of quad %0d by quad %0d (accepted in cycle %0d) still inside after 40 more quads",
+                       kill_text(expected_kills[i].kill), expected_kills[i].victim, expected_kills[i].claimer,
+                       expected_kills[i].claimer_cycle));
+      end
+      break;
+    end
+  endfunction
+
   function automatic void accept_quad(quad_entry_t entry, int lane);
     expected_kill_t kills[$];
     if (trace) $display("TRACE %0d Q %0d %012h", now, lane, {21'b0, entry.quad});
@@ -1063,17 +1107,32 @@ module fpk_tb;
     quads_accepted++;
     if (counters_run) counted_quads++;
     last_progress = now;
+    check_kill_age();
     model.claim(entry.quad, entry.serial, now, kills);
     foreach (kills[i]) begin
+      kills[i].claimer_index = quads_accepted;
       expected_kills.push_back(kills[i]);
       if (pending_kills_of.exists(kills[i].victim)) pending_kills_of[kills[i].victim]++;
       else pending_kills_of[kills[i].victim] = 1;
     end
     awaiting_writeback[entry.serial] = entry.quad.buffer;
     outstanding_in_buffer[entry.quad.buffer]++;
-    if (auto_writeback_min >= 0)
+    if (entry.writeback_low >= 0)
+      schedule_writeback(entry.serial, now + random_range(entry.writeback_low, entry.writeback_high), 0);
+    else if (entry.writeback_low == -1 && auto_writeback_min >= 0)
       schedule_writeback(entry.serial, now + random_range(auto_writeback_min, auto_writeback_max),
                          chance(hold_percent));
+    if (entry.stray) begin
+      bit [4:0] qx;
+      bit [4:0] qy;
+      int other = (slice_of(entry.quad.qx, entry.quad.qy) + random_range(1, 7)) % 8;
+      place(other, index_of(entry.quad.qx, entry.quad.qy), qx, qy);
+      schedule_stray_writeback(qx, qy, entry.quad.buffer, entry.quad.age, now + 1);
+    end
+    if (companion.exists(entry.serial)) begin
+      schedule_writeback(companion[entry.serial], now + companion_delay, companion_hold);
+      companion.delete(entry.serial);
+    end
   endfunction
 
   function automatic void accept_writeback(writeback_entry_t entry, int lane);
@@ -1415,29 +1474,37 @@ module fpk_tb;
     finish_run();
   endtask
 
-  // Filler quads that keep the ages moving, away from the locations under test.
-  function automatic void push_filler(int count, bit both_buffers = 1);
+  // Filler quads that keep the ages moving, away from the locations under
+  // test: indexes 96 to 103, and below 96 unless allowed.
+  function automatic void push_filler(int count, bit below_96 = 1);
     repeat (count) begin
       int index;
-      do index = random_below(128); while (index >= 96 && index < 104);
-      void'(push_quad(random_below(8), index, both_buffers ? 1'(random32()) : 1'b1, some_coverage()));
+      if (below_96) begin
+        do index = random_below(128); while (index >= 96 && index < 104);
+      end else begin
+        index = random_range(104, 127);
+      end
+      void'(push_quad(random_below(8), index, 1'(random32()), some_coverage()));
     end
   endfunction
 
-  task automatic filler_until_age(bit [10:0] age);
+  task automatic filler_until_age(bit [10:0] age, bit below_96 = 1);
     while (next_age != age) begin
-      push_filler(1);
+      push_filler(1, below_96);
       if (quad_queue.size() > 16) wait_queue_below(8);
     end
   endtask
 
   // Revisits after more than 1,024 and exactly 2,048 ages, stale tags whose
-  // age has come round, then tile starts and reuse of both buffers.
+  // age has come round in every table entry, then tile starts and reuse of
+  // both buffers.
   task automatic run_age_wrap();
     int        first_index[8];
     longint    retired[8][4];
     bit [10:0] wrap_age;
     longint    wrapped[8][3];
+    longint    stale[8][TABLE_ENTRIES];
+    longint    same_age[8][TABLE_ENTRIES];
 
     auto_writeback_min = 16;
     auto_writeback_max = 40;
@@ -1455,10 +1522,21 @@ module fpk_tb;
       retired[s][3] = push_quad(s, 99, 0, 4'b1111);
     end
     for (int s = 0; s < 8; s++) void'(push_quad(s, 100, 0, 4'b0110));
+
+    // 24 fillers here match the 24 quads that follow the wrap below, so the
+    // next owners' ages come round right after those.
+    push_filler(24, 0);
+
+    // Owners at indexes 0 to 95 of buffer 0 in every slice, which retire.
+    // Their ages come round 2,048 ages on, in buffer 1 of the same slice.
+    for (int i = 0; i < TABLE_ENTRIES; i++) begin
+      for (int s = 0; s < 8; s++) stale[s][i] = push_quad(s, i, 0, 4'hF);
+      if (quad_queue.size() > 16) wait_queue_below(8);
+    end
     wait_queue_below(0);
 
     // more than 1,024 ages on
-    push_filler(1300);
+    push_filler(1300 - 64 - 8 * TABLE_ENTRIES, 0);
     wait_queue_below(0);
     for (int s = 0; s < 8; s++) begin
       void'(push_quad(s, 96, 0, 4'hF));
@@ -1468,9 +1546,9 @@ module fpk_tb;
     for (int s = 0; s < 8; s++) void'(push_quad(s, 96, 0, 4'b0101));
     wait_queue_below(0);
 
-    // exactly 2,048 ages on: the same ages at 98 and 99, at 100 in the other
-    // buffer, and at 101 of the same slice
-    filler_until_age(wrap_age);
+    // exactly 2,048 ages on: the same ages at 98 and 99, and at 100 in the
+    // other buffer
+    filler_until_age(wrap_age, 0);
     wait_queue_below(0);
     tick(2);
     if (next_age != wrap_age) fail("age_wrap: ages out of step");
@@ -1485,6 +1563,29 @@ module fpk_tb;
       void'(push_quad(s, 99, 0, 4'hF));
     end
     for (int s = 0; s < 8; s++) void'(push_quad(s, 100, 0, 4'hF));
+
+    // The ages of the owners at 0 to 95 again, held in buffer 1 until they
+    // fill every table. Quads over the stale tags in buffer 0 then name
+    // ages that a table entry holds at another location, and kill nothing.
+    if (next_age != quad_of[stale[0][0]].age) fail("age_wrap: ages out of step before the table sweep");
+    push_writeback_low = -2;
+    for (int i = 0; i < TABLE_ENTRIES; i++) begin
+      for (int s = 0; s < 8; s++) same_age[s][i] = push_quad(s, i, 1, 4'hF);
+      if (quad_queue.size() > 16) wait_queue_below(8);
+    end
+    wait_accepted(same_age[7][TABLE_ENTRIES - 1]);
+    tick(20);
+    push_writeback_low = 1;
+    push_writeback_high = 10;
+    for (int i = 0; i < TABLE_ENTRIES; i++) begin
+      for (int s = 0; s < 8; s++) begin
+        longint serial = push_quad(s, i, 0, 4'(random_range(1, 15)));
+        companion[serial] = same_age[s][i];
+      end
+      if (quad_queue.size() > 16) wait_queue_below(8);
+    end
+    push_writeback_low = -1;
+    wait_queue_below(0);
     push_filler(200);
     wait_queue_below(0);
 
@@ -1564,7 +1665,7 @@ module fpk_tb;
   endtask
 
   // One slice's in-flight table filled, then writebacks of quads that still
-  // wait to be claimed.
+  // wait to be claimed. Then every entry of every slice, two slices at a time.
   task automatic run_table_full();
     longint table_quads[TABLE_ENTRIES];
     longint waiting[$];
@@ -1635,7 +1736,90 @@ module fpk_tb;
       for (int i = 0; i < 8; i++) schedule_writeback(late[i], now + 100, 1);
       settle();
     end
+
+    for (int pair = 0; pair < 4; pair++) sweep_full_tables(2 * pair, 1'(pair));
     finish_run();
+  endtask
+
+  task automatic wait_writebacks_sent();
+    while (writeback_list.size() > 0 || writeback_presented != 0) tick();
+  endtask
+
+  // Two slices with every entry held. Four quads per entry then take its
+  // pixels 3, 2, 1 and 0 in turn, so that every entry is confirmed in every
+  // candidate slot. These quads are written back while they wait, which is
+  // what lets them through the full table, and some get a stray writeback
+  // with their age and index in another slice, which must leave them alone.
+  task automatic sweep_full_tables(int first_slice, bit buffer);
+    longint victims[2][TABLE_ENTRIES];
+    longint probe[2];
+    longint kills_before;
+
+    push_writeback_low = -2;
+    for (int i = 0; i < TABLE_ENTRIES; i++) begin
+      for (int k = 0; k < 2; k++) victims[k][i] = push_quad(first_slice + k, i, buffer, 4'hF);
+      if (quad_queue.size() > 16) wait_queue_below(8);
+    end
+    wait_accepted(victims[1][TABLE_ENTRIES - 1]);
+    tick(20);
+
+    // one more quad per slice waits for an entry
+    kills_before = kills_seen;
+    for (int k = 0; k < 2; k++) probe[k] = push_quad(first_slice + k, 0, buffer, 4'b1000);
+    wait_accepted(probe[1]);
+    tick(30);
+    if (kills_seen != kills_before)
+      fail($sformatf("table_full: slice %0d or %0d claimed a quad while its %0d entries were held", first_slice,
+                     first_slice + 1, TABLE_ENTRIES));
+    for (int k = 0; k < 2; k++) schedule_writeback(probe[k], now, 0);
+
+    push_writeback_low = 3;
+    push_writeback_high = 12;
+    push_stray_percent = 10;
+    for (int i = 0; i < TABLE_ENTRIES; i++) begin
+      for (int k = 0; k < 2; k++) begin
+        bit [3:0] taken = i == 0 ? 4'b1000 : 4'b0000;
+        for (int pixel = 3; pixel >= 0; pixel--) begin
+          if (taken[pixel]) continue;
+          void'(push_quad(first_slice + k, i, buffer, 4'(1 << pixel) | (taken & 4'(random32()))));
+          taken[pixel] = 1'b1;
+        end
+      end
+      // Now and then the intake queues run empty, and a quad at another
+      // index waits alone at the head while a stray writeback passes in lane
+      // 0 or, every other time, lane 1. It also moves the queue's position.
+      if (i % 8 == 5) begin
+        longint alone[2];
+        wait_queue_below(0);
+        wait_writebacks_sent();
+        tick(6);
+        push_writeback_low = -2;
+        for (int k = 0; k < 2; k++)
+          alone[k] = push_quad(first_slice + k, 100 + i / 8, buffer, 4'(random_range(1, 15)));
+        push_writeback_low = 3;
+        wait_accepted(alone[1]);
+        tick(1);
+        for (int k = 0; k < 2; k++) begin
+          quad_t quad = quad_of[alone[k]];
+          bit [4:0] qx;
+          bit [4:0] qy;
+          place((first_slice + k + 1 + 2 * (i / 8)) % 8, 100 + i / 8, qx, qy);
+          if (i % 16 == 13) schedule_stray_writeback(qx, qy, !buffer, quad.age, now);
+          schedule_stray_writeback(qx, qy, buffer, quad.age, now);
+          schedule_writeback(alone[k], now + 8, 0);
+          tick(1);
+        end
+      end else if (quad_queue.size() > 16) begin
+        wait_queue_below(8);
+      end
+    end
+    push_writeback_low = -1;
+    push_stray_percent = 0;
+    wait_queue_below(0);
+
+    for (int i = 0; i < TABLE_ENTRIES; i++)
+      for (int k = 0; k < 2; k++) schedule_writeback(victims[k][i], now + i / 2, 1);
+    settle();
   endtask
 
   // Kill counts of 3,0,0,0 with both lanes to one slice, 4,0,0,0,0 spread
@@ -1806,7 +1990,48 @@ module fpk_tb;
       schedule_writeback(r, now + 20, 1);
       tick(30);
     end
+
+    meet_every_slice();
     finish_run();
+  endtask
+
+  // In every slice, two lanes at a time: the writeback of an older quad at a
+  // quad's location in the quad's own cycle and up to four cycles later,
+  // then the quad's own writeback one to four cycles after it.
+  task automatic meet_every_slice();
+    for (int own = 0; own < 2; own++) begin
+      for (int distance = own; distance <= 4; distance++) begin
+        longint owners[8];
+        bit     buffer = 1'(distance % 2);
+        int     index = 100 + 8 * own + distance;
+
+        push_writeback_low = -2;
+        for (int s = 0; s < 8; s++) owners[s] = push_quad(s, index, buffer, 4'hF);
+        wait_queue_below(0);
+        tick(12);
+
+        if (own == 1) begin
+          push_writeback_low = distance;
+          push_writeback_high = distance;
+        end else begin
+          push_writeback_low = 20;
+          push_writeback_high = 30;
+        end
+        companion_delay = distance;
+        companion_hold = 0;
+        for (int s = 0; s < 8; s++) begin
+          longint serial = push_quad(s, index, buffer, 4'(random_range(1, 15)));
+          if (own == 1) schedule_writeback(owners[s], now + 40, 1);
+          else if (distance == 0) schedule_writeback(owners[s], now + s / 2, 0);
+          else companion[serial] = owners[s];
+        end
+        wait_queue_below(0);
+        tick(40);
+      end
+    end
+    push_writeback_low = -1;
+    companion_delay = 60;
+    companion_hold = 1;
   endtask
 
   // Quads in pairs on one location, so that each second quad kills the first.
@@ -1973,7 +2198,74 @@ module fpk_tb;
     credit_delay_max = 1;
     settle();
     axi_read(12'h00C);
+
+    backlog_every_slice();
     finish_run();
+  endtask
+
+  // Each slice in turn gets claims of four kills each while the credits are
+  // withheld, until it backs up to qin_ready. Quads deep in its intake queue
+  // are written back, some masked by younger quads behind them, and the
+  // credits then come back slowly.
+  task automatic backlog_every_slice();
+    longint owners[8][16][4];
+
+    auto_writeback_min = -1;
+    for (int j = 0; j < 16; j++)
+      for (int s = 0; s < 8; s++)
+        for (int pixel = 0; pixel < 4; pixel++) owners[s][j][pixel] = push_quad(s, 64 + j, 0, 4'(1 << pixel));
+    wait_queue_below(0);
+    tick(20);
+
+    for (int s = 0; s < 8; s++) begin
+      longint killers[24];
+      int     low_cycles = 0;
+
+      while (block_credits != CREDITS) tick();
+      credit_hold = 1;
+      for (int j = 0; j < 16; j++) killers[j] = push_quad(s, 64 + j, 0, 4'hF, 0, 1);
+      for (int j = 0; j < 8; j++) killers[16 + j] = push_quad(s, 72 + j, 0, 4'(random_range(1, 14)), 0, 1);
+      for (int cycle = 0; cycle < 20; cycle++) begin
+        if (qin_ready === 1'b0 && quad_presented != 0) low_cycles++;
+        tick();
+      end
+
+      // Two stray writebacks for every killer, one in each lane, with its age
+      // and index in the next slice: they find nothing, and a killer still
+      // waiting in the intake queue must not take them for its own.
+      foreach (killers[j]) begin
+        quad_t quad = quad_of[killers[j]];
+        bit [4:0] qx;
+        bit [4:0] qy;
+        place((s + 1) % 8, index_of(quad.qx, quad.qy), qx, qy);
+        schedule_stray_writeback(qx, qy, quad.buffer, quad.age, now + 2 * j);
+        schedule_stray_writeback(qx, qy, !quad.buffer, quad.age, now + 2 * j + 1);
+        schedule_stray_writeback(qx, qy, quad.buffer, quad.age, now + 2 * j + 1);
+      end
+      for (int cycle = 0; cycle < 50; cycle++) begin
+        if (qin_ready === 1'b0 && quad_presented != 0) low_cycles++;
+        tick();
+      end
+      note($sformatf("kill_credits: qin_ready low for %0d of 70 cycles with slice %0d backed up", low_cycles, s));
+
+      // the last killers of the first pass, masked by the second pass, and
+      // the owners under the last two, whose kills may then be dropped
+      for (int j = 12; j < 16; j++) schedule_writeback(killers[j], now + j - 12, 0);
+      for (int j = 14; j < 16; j++)
+        for (int pixel = 0; pixel < 4; pixel++) schedule_writeback(owners[s][j][pixel], now + 4, 0);
+      tick(10);
+
+      credit_hold = 0;
+      credit_delay_min = 1;
+      credit_delay_max = s % 2 == 0 ? 8 : 2;
+      credit_lanes = s % 3 == 0 ? 2'b01 : 2'b11;
+      for (int j = 0; j < 24; j++) if (j < 12 || j >= 16) schedule_writeback(killers[j], now + 40, 1);
+      for (int j = 0; j < 14; j++)
+        for (int pixel = 0; pixel < 4; pixel++) schedule_writeback(owners[s][j][pixel], now + 40, 1);
+      settle();
+      credit_lanes = 2'b11;
+      credit_delay_max = 1;
+    end
   endtask
 
   task automatic wait_axi_idle();

@@ -38,6 +38,8 @@ package fpk_tb_pkg;
     longint  claimer_cycle;
     longint  victim;
     bit      droppable;
+    longint  claimer_index;
+    bit      late;
   } expected_kill_t;
 
   typedef struct {
@@ -127,6 +129,8 @@ package fpk_tb_pkg;
             e.claimer_cycle = cycle;
             e.victim = outstanding[victim_key].serial;
             e.droppable = 0;
+            e.claimer_index = 0;
+            e.late = 0;
             kills.push_back(e);
           end
         end
