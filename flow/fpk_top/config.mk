@@ -22,6 +22,12 @@ export ASAP7_USE_VT = RVT LVT
 export ADDITIONAL_LEFS = $(TOP_SLICE_VIEWS)/fpk_slice.lef
 export ADDITIONAL_LIBS = $(TOP_SLICE_VIEWS)/fpk_slice_slow.lib
 
+# Setup is repaired at the slow corner and hold at the fast one, each on
+# the slice's view of that corner
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_SLICE_VIEWS)/fpk_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_SLICE_VIEWS)/fpk_slice_fast.lib
+
 # As in the slice: no flip-flops without a scan twin, and the scan
 # flip-flops let in for the swap after the floorplan
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHL* DLL*
@@ -74,5 +80,37 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BLOCK_DIR)/scan_stitch.tcl
 export SKIP_REPORT_METRICS = 1
 
 # Clock tree
+# One tree serves the top's flip-flops, the register clock gate's branch
+# and the eight slice clock pins. The flow's own repair after the tree is
+# skipped, because the port budgets must first be read again against the
+# built tree. The skew bound keeps the tree builder from trading skew for
+# slack.
+export PRE_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export POST_CTS_TCL = $(BLOCK_DIR)/clock_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
+
+# Repair margins, in ps. Hold is repaired 15 ps past zero at both corners,
+# for the extraction at sign-off.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route.tcl
+
+# Fill
+# Plain fillers only, in both flavours, as in the slice
+override export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+
+# Final report
+# The platform gives M8 and M9 no resistance, which stops the drop analysis
+# of the final report.
+export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final_report.tcl
+
+# GDS
+# The slices' layout is merged in from a copy of the slice's GDS taken with
+# its views. The register files inside them have no layout in the kit and
+# stay as empty cells.
+TOP_SLICE_GDS ?= $(abspath $(BLOCK_DIR)/../../build/fpk_top/slice/fpk_slice.gds)
+export ADDITIONAL_GDS = $(TOP_SLICE_GDS)
+export GDS_ALLOW_EMPTY = fake.*

@@ -1,0 +1,5 @@
+# Before the final report: resistance of the supply layers, from the
+# extraction rules, which the platform leaves at zero
+
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
