@@ -31,3 +31,4 @@ top-route-7,fpk_top,detailed route,29.5,0.0,-4.1,,0,
 top-route-8,fpk_top,detailed route,7.2,0.0,3.4,33,0,91980
 slice-signoff-4,fpk_slice,sign-off,49.9,0.0,13.7,,0,5475
 top-signoff-1,fpk_top,sign-off,7.5,0.0,11.5,,0,91980
+ci-slice-place-96,fpk_slice,placement,59.2,0.0,13.5,,,

@@ -152,3 +152,12 @@ clock (61 ps into bank 2). That is left to the clock tree stage.
 
 Not yet checked: hold at the fast corner, shift mode, routing, and the
 clock tree on the slice's own build.
+
+Placement with 96 in-flight entries
+-----------------------------------
+
+The clean-checkout CI run of commit 3f169cb placed the slice with 96
+in-flight entries on its 90.72 x 117.99 um core (``ci-slice-place-96``):
++59.2 ps of setup slack and +13.5 ps of hold at the slow corner, no negative
+slack, 30,544 cells, 3,562 of them flip-flops, no SLVT, and 48.1% of the
+core used before the clock tree.
