@@ -41,7 +41,7 @@ step "slice floorplan and scan targets" make THREADS="${threads}" check-floorpla
 # Constraints and taps of every level
 step "signoff early fpk_slice" \
   signoff run signoff/fpk_slice.toml -j "${threads}" --early build/fpk_slice/place/placed.def --out build/signoff/ci-slice-early
-step "top synthesis on placed-slice views" make THREADS="${threads}" views-slice synth-top
+step "top synthesis on the slice's views" make THREADS="${threads}" views-slice synth-top
 step "signoff early fpk_top" \
   signoff run signoff/fpk_top.toml -j "${threads}" --early build/fpk_top/synth/fpk_top.v --out build/signoff/ci-top-early
 
