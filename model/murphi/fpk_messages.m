@@ -28,6 +28,7 @@ type
   KillList: array[KillSlot] of Kill;
 
   Quad: record
+    home: boolean;
     age: Age;
     coverage: Mask;
     tile_start: boolean;
@@ -39,6 +40,7 @@ type
     age: Age;
     live: Mask;
     generation: Generation;
+    old: boolean;
   end;
 
   Verdict: record
@@ -78,6 +80,7 @@ var
   -- sequential model, updated at acceptance
   model_owner: array[Pixel] of Age;
   model_live: array[Age] of Mask;
+  model_current: array[Age] of boolean;
 
 -- mask helpers
 
@@ -116,7 +119,32 @@ begin
   return ENTRIES;
 end;
 
--- sequential model of a quad, giving its kills
+-- pixels that quads ahead of the claim take from a quad in the sequential model
+
+function taken_ahead(age: Age; generation: Generation; p: Pixel): boolean;
+begin
+  return exists i: 0..INTAKE_DEPTH-1 do
+           i < intake_count
+           & exists k: KillSlot do
+               !isundefined(intake[i].expected[k].victim)
+               & intake[i].expected[k].victim = age
+               & intake[i].expected[k].generation = generation
+               & intake[i].expected[k].pixels[p]
+             endexists
+         endexists;
+end;
+
+-- sequential model of a tile start and of a quad, giving its kills
+
+procedure model_tile_start();
+begin
+  undefine model_owner;
+  for a: Age do
+    if !isundefined(model_current[a]) then
+      model_current[a] := false;
+    endif;
+  endfor;
+end;
 
 procedure model_quad(age: Age; coverage: Mask; tile_start: boolean; var kills: KillList);
 var
@@ -126,7 +154,7 @@ var
 begin
   undefine kills;
   if tile_start then
-    undefine model_owner;
+    model_tile_start();
   endif;
 
   -- group covered pixels by old tag
@@ -163,6 +191,7 @@ begin
     endif;
   endfor;
   model_live[age] := coverage;
+  model_current[age] := true;
 end;
 
 -- front end receives a kill
@@ -183,6 +212,30 @@ begin
   endalias;
 end;
 
+-- slice intake and tile start
+
+procedure pop_intake(var quad: Quad);
+begin
+  quad := intake[0];
+  for i: 0..INTAKE_DEPTH-1 do
+    if i < INTAKE_DEPTH-1 then
+      intake[i] := intake[i + 1];
+    endif;
+  endfor;
+  undefine intake[INTAKE_DEPTH-1];
+  intake_count := intake_count - 1;
+end;
+
+procedure start_tile();
+begin
+  undefine owner;
+  for e: 0..ENTRIES-1 do
+    if !isundefined(table[e].age) then
+      table[e].old := true;
+    endif;
+  endfor;
+end;
+
 startstate
 begin
   for a: Age do
@@ -190,6 +243,7 @@ begin
     undefine front[a].generation;
     undefine front[a].live;
     undefine model_live[a];
+    undefine model_current[a];
   endfor;
   next_age := 0;
   generation := false;
@@ -215,7 +269,6 @@ rule "quad accepted"
   intake_count < INTAKE_DEPTH
   & front[next_age].state = Free
   & forall a: Age do front[a].state != Shading | (next_age + AGES - a) % AGES < WINDOW endforall
-  & (!tile_start | outstanding = 0)
 ==>
 var
   quad: Quad;
@@ -223,6 +276,7 @@ var
 begin
   coverage[0] := covers0;
   coverage[1] := covers1;
+  quad.home := true;
   quad.age := next_age;
   quad.coverage := coverage;
   quad.tile_start := tile_start;
@@ -245,6 +299,24 @@ begin
 end;
 endruleset;
 
+-- Another slice's tile start reaches this slice as a copy. The copy takes no
+-- age here, because the slice never reads it and the ages of this model
+-- number only this slice's quads.
+
+rule "tile start copy accepted"
+  intake_count < INTAKE_DEPTH
+==>
+var
+  quad: Quad;
+begin
+  undefine quad;
+  quad.home := false;
+  quad.tile_start := true;
+  model_tile_start();
+  intake[intake_count] := quad;
+  intake_count := intake_count + 1;
+end;
+
 -- front end sends a writeback request, looked up at once
 
 ruleset age: Age do
@@ -257,9 +329,11 @@ var
   pixels: Mask;
   entry: 0..ENTRIES;
   position: 0..INTAKE_DEPTH;
+  same_tile: boolean;
 begin
   expected := model_live[age];
   undefine model_live[age];
+  undefine model_current[age];
   for i: 0..INTAKE_DEPTH-1 do
     if i < intake_count then
       for k: KillSlot do
@@ -270,18 +344,21 @@ begin
     endif;
   endfor;
 
-  -- checker: entry or waiting quad, less younger quads ahead of the claim
+  -- checker: entry or waiting quad, less younger quads of its tile ahead of the claim
   entry := find_entry(age);
   position := INTAKE_DEPTH;
   for i: 0..INTAKE_DEPTH-1 do
-    if i < intake_count & intake[i].age = age then
+    if i < intake_count & intake[i].home & intake[i].age = age then
       position := i;
     endif;
   endfor;
   if entry < ENTRIES then
     pixels := table[entry].live;
-    undefine table[entry];
     position := 0;
+    if table[entry].old then
+      position := INTAKE_DEPTH;
+    endif;
+    undefine table[entry];
   elsif position < INTAKE_DEPTH then
     pixels := intake[position].coverage;
     intake[position].written_back := true;
@@ -292,10 +369,14 @@ begin
     endfor;
     position := INTAKE_DEPTH;
   endif;
+  same_tile := true;
   for i: 0..INTAKE_DEPTH-1 do
     if i >= position & i < intake_count then
+      if intake[i].tile_start then
+        same_tile := false;
+      endif;
       for p: Pixel do
-        if intake[i].coverage[p] then
+        if same_tile & intake[i].coverage[p] then
           pixels[p] := false;
         endif;
       endfor;
@@ -314,8 +395,20 @@ endruleset;
 
 -- slice claims the oldest quad
 
+rule "copy taken"
+  intake_count > 0
+  & !intake[0].home
+==>
+var
+  quad: Quad;
+begin
+  pop_intake(quad);
+  start_tile();
+end;
+
 rule "claim"
   intake_count > 0
+  & intake[0].home
   & record_count < RECORD_DEPTH
   & (intake[0].written_back | free_entry() < ENTRIES)
 ==>
@@ -328,17 +421,9 @@ var
   victim: Age;
   matched: boolean;
 begin
-  quad := intake[0];
-  for i: 0..INTAKE_DEPTH-1 do
-    if i < INTAKE_DEPTH-1 then
-      intake[i] := intake[i + 1];
-    endif;
-  endfor;
-  undefine intake[INTAKE_DEPTH-1];
-  intake_count := intake_count - 1;
-
+  pop_intake(quad);
   if quad.tile_start then
-    undefine owner;
+    start_tile();
   endif;
 
   -- candidates grouped by tag, confirmed against live entries
@@ -400,6 +485,7 @@ begin
     table[entry].age := quad.age;
     table[entry].live := quad.coverage;
     table[entry].generation := front[quad.age].generation;
+    table[entry].old := false;
   endif;
 
   records[record_count] := kills;
@@ -483,16 +569,17 @@ end;
 invariant "credits are conserved"
   credits + kill_buffer + credits_returning = KILL_CREDITS;
 
-invariant "one live owner per pixel in the slice"
+invariant "one live owner per pixel in the claimed tile"
   forall e: 0..ENTRIES-1 do forall f: 0..ENTRIES-1 do
     e = f | isundefined(table[e].age) | isundefined(table[f].age)
+    | table[e].old | table[f].old
     | disjoint(table[e].live, table[f].live)
   endforall endforall;
 
-invariant "one live owner per pixel in the sequential model"
-  forall a: Age do forall b: Age do
-    a = b | isundefined(model_live[a][0]) | isundefined(model_live[b][0])
-    | disjoint(model_live[a], model_live[b])
+invariant "a live pixel of the current tile holds its quad's tag"
+  forall a: Age do forall p: Pixel do
+    isundefined(model_live[a][0]) | !model_current[a] | !model_live[a][p]
+    | (!isundefined(model_owner[p]) & model_owner[p] = a)
   endforall endforall;
 
 invariant "every entry belongs to an outstanding quad"
@@ -506,7 +593,7 @@ invariant "entry live pixels match the sequential model"
     isundefined(table[e].age)
     | forall p: Pixel do
         model_live[table[e].age][p]
-        = (table[e].live[p] & !exists i: 0..INTAKE_DEPTH-1 do i < intake_count & intake[i].coverage[p] endexists)
+        = (table[e].live[p] & !taken_ahead(table[e].age, table[e].generation, p))
       endforall
   endforall;
 

@@ -6,15 +6,23 @@ const
   AGES: 3;
   INTAKE_DEPTH: 2;
   ENTRIES: 2;
-  DRAIN_LIMIT: 4;
+  DRAIN_LIMIT: 7;
+
+  -- The lanes and the intake queue hold at most INTAKE_DEPTH quads, and every
+  -- quad in the claim stages has the claimed stamp, so this many stamps never
+  -- alias.
+  STAMPS: INTAKE_DEPTH + 1;
 
   -- set to compare stage A with the pending-write register (the fault of DR-1)
   WRONG_FORWARD: false;
 
-  -- lane 0 takes no quad, a tile-start copy, one of four quads (two locations,
+  -- set to mask a lookup with every quad at its location ahead of the table,
+  -- whatever its tile stamp and whether the entry is old
+  WRONG_TILE_MASK: false;
+
+  -- a lane takes no quad, a tile-start copy, one of four quads (two locations,
   -- pixel 0 or both pixels) or a tile start at location 0 on both pixels
-  LANE0_CHOICES: 7;
-  LANE1_CHOICES: 5;
+  LANE_CHOICES: 7;
 
 type
   Location: 0..LOCATIONS-1;
@@ -26,6 +34,7 @@ type
   Lane: 0..1;
   Position: 0..INTAKE_DEPTH-1;
   Entry: 0..ENTRIES-1;
+  Stamp: 0..STAMPS-1;
 
   Kill: record
     victim: Age;
@@ -42,6 +51,7 @@ type
     location: Location;
     coverage: Mask;
     tile_start: boolean;
+    stamp: Stamp;
     written_back: boolean;
     expected: KillList;
   end;
@@ -55,6 +65,7 @@ type
     age: Age;
     location: Location;
     live: Mask;
+    old: boolean;
   end;
 
 var
@@ -74,6 +85,8 @@ var
   owner: array[Location] of Word;
   word_valid: array[Location] of boolean;
   table: array[Entry] of TableEntry;
+  arrival_stamp: Stamp;
+  claim_stamp: Stamp;
   lookup_age: Age;
   lookup_location: Location;
 
@@ -89,17 +102,20 @@ var
 
 -- helpers
 
+-- Quads are passed by reference, because the verifier copies a record
+-- argument bit by bit, and that made the run 1.4 times longer.
+
 function empty(m: Mask): boolean;
 begin
   return forall p: Pixel do !m[p] endforall;
 end;
 
-function present(q: Quad): boolean;
+function present(var q: Quad): boolean;
 begin
   return !isundefined(q.age);
 end;
 
-function writer(q: Quad): boolean;
+function writer(var q: Quad): boolean;
 begin
   return !isundefined(q.age) & q.home;
 end;
@@ -109,7 +125,7 @@ begin
   return !isundefined(model_live[a][0]);
 end;
 
-function at(q: Quad; l: Location; p: Pixel): boolean;
+function at(var q: Quad; l: Location; p: Pixel): boolean;
 begin
   if isundefined(q.age) then
     return false;
@@ -120,12 +136,40 @@ begin
   return q.location = l & q.coverage[p];
 end;
 
--- quads behind the claim that cover a pixel, from the confirm stage up to the lanes
-function covered_behind(l: Location; p: Pixel): boolean;
+-- a quad of the given tile ahead of the table that covers a pixel
+function masks(var q: Quad; l: Location; p: Pixel; stamp: Stamp): boolean;
 begin
-  return at(confirm, l, p) | at(stage_b, l, p)
-         | (exists i: Position do i < intake_count & at(intake[i], l, p) endexists)
-         | (exists k: Lane do at(lanes[k], l, p) endexists);
+  if !at(q, l, p) then
+    return false;
+  endif;
+  return WRONG_TILE_MASK | q.stamp = stamp;
+end;
+
+-- the same from intake position first up to the lanes
+function masked_from(first: 0..INTAKE_DEPTH; l: Location; p: Pixel; stamp: Stamp): boolean;
+begin
+  return (exists i: Position do i >= first & i < intake_count & masks(intake[i], l, p, stamp) endexists)
+         | (exists k: Lane do masks(lanes[k], l, p, stamp) endexists);
+end;
+
+-- pixels that quads ahead of the table take from a quad in the sequential model
+function takes(var q: Quad; a: Age; p: Pixel): boolean;
+begin
+  if !writer(q) then
+    return false;
+  endif;
+  return exists k: KillSlot do
+           !isundefined(q.expected[k].victim)
+           & q.expected[k].victim = a
+           & q.expected[k].pixels[p]
+         endexists;
+end;
+
+function taken_ahead(a: Age; p: Pixel): boolean;
+begin
+  return takes(confirm, a, p) | takes(stage_b, a, p)
+         | (exists i: Position do i < intake_count & takes(intake[i], a, p) endexists)
+         | (exists k: Lane do takes(lanes[k], a, p) endexists);
 end;
 
 function entries_used(): 0..ENTRIES;
@@ -141,7 +185,7 @@ begin
   return n;
 end;
 
-function holds(q: Quad; a: Age): boolean;
+function holds(var q: Quad; a: Age): boolean;
 begin
   return writer(q) & q.age = a;
 end;
@@ -155,20 +199,7 @@ begin
          | (exists k: Lane do holds(lanes[k], a) endexists);
 end;
 
-function lanes_used(): 0..2;
-var
-  n: 0..2;
-begin
-  n := 0;
-  for k: Lane do
-    if present(lanes[k]) then
-      n := n + 1;
-    endif;
-  endfor;
-  return n;
-end;
-
-function needs_entry(q: Quad): boolean;
+function needs_entry(var q: Quad): boolean;
 begin
   return writer(q) & !q.written_back;
 end;
@@ -188,6 +219,35 @@ begin
       table[1] := swap;
     endif;
   endif;
+end;
+
+-- Stamps meet only in equality compares, so subtracting the claimed stamp from
+-- all of them changes nothing. Doing so at every edge keeps the state space
+-- from growing by a factor of STAMPS.
+procedure rotate_quad(var q: Quad; shift: Stamp);
+begin
+  if present(q) then
+    q.stamp := (q.stamp + STAMPS - shift) % STAMPS;
+  endif;
+end;
+
+procedure rotate_stamps();
+var
+  shift: Stamp;
+begin
+  shift := claim_stamp;
+  for k: Lane do
+    rotate_quad(lanes[k], shift);
+  endfor;
+  for i: Position do
+    if i < intake_count then
+      rotate_quad(intake[i], shift);
+    endif;
+  endfor;
+  rotate_quad(stage_b, shift);
+  rotate_quad(confirm, shift);
+  arrival_stamp := (arrival_stamp + STAMPS - shift) % STAMPS;
+  claim_stamp := 0;
 end;
 
 -- sequential model
@@ -286,7 +346,7 @@ end;
 
 -- input decoding
 
-procedure decode(choice: 0..LANE0_CHOICES-1; var q: Quad);
+procedure decode(choice: 0..LANE_CHOICES-1; var q: Quad);
 begin
   undefine q;
   q.age := next_age;
@@ -304,49 +364,42 @@ begin
   endif;
 end;
 
-function lane1_to_lane0(choice: 0..LANE1_CHOICES-1): 0..LANE0_CHOICES-1;
+-- one quad accepted: its tile stamp, then the sequential model
+procedure accept(choice: 0..LANE_CHOICES-1; var q: Quad);
 begin
-  return choice + 1;
+  decode(choice, q);
+  if q.tile_start then
+    arrival_stamp := (arrival_stamp + 1) % STAMPS;
+  endif;
+  q.stamp := arrival_stamp;
+  if q.home then
+    model_quad(next_age, q.location, q.coverage, q.tile_start, q.expected);
+  else
+    undefine model_owner;
+  endif;
+  next_age := (next_age + 1) % AGES;
 end;
 
 -- front end rules for one cycle of inputs
 
-function allowed(lane0: 0..LANE0_CHOICES-1; lane1: 0..LANE1_CHOICES-1; lookup: 0..AGES): boolean;
+function allowed(lane0: 0..LANE_CHOICES-1; lane1: 0..LANE_CHOICES-1; lookup: 0..AGES): boolean;
 var
   quads: 0..2;
-  sent: 0..2;
 begin
   if lane0 = 0 & lane1 != 0 then
     return false;
   endif;
 
-  -- ages taken this cycle, and quads for this slice
-  sent := 0;
+  -- quads this cycle, with room in the intake queue (the lanes are empty here)
   quads := 0;
   if lane0 != 0 then
-    sent := 1;
     quads := 1;
   endif;
   if lane1 != 0 then
-    sent := 2;
-    quads := quads + 1;
+    quads := 2;
   endif;
-  if quads > INTAKE_DEPTH - intake_count - lanes_used() then
+  if quads > INTAKE_DEPTH - intake_count then
     return false;
-  endif;
-
-  -- tile start only with no quad outstanding
-  if (lane0 = 1 | lane0 = 6) & exists a: Age do outstanding(a) endexists then
-    return false;
-  endif;
-
-  -- no two quads in the slice or outstanding share an age
-  if sent > 0 then
-    for n: 0..1 do
-      if n < sent & in_use((next_age + n) % AGES) then
-        return false;
-      endif;
-    endfor;
   endif;
 
   -- writeback of an outstanding quad accepted in an earlier cycle
@@ -354,6 +407,15 @@ begin
     if !outstanding(lookup) then
       return false;
     endif;
+  endif;
+
+  -- no two quads in the slice or outstanding share an age
+  if quads > 0 then
+    for n: 0..1 do
+      if n < quads & in_use((next_age + n) % AGES) then
+        return false;
+      endif;
+    endfor;
   endif;
   return true;
 end;
@@ -377,6 +439,8 @@ begin
     word_valid[l] := false;
   endfor;
   undefine table;
+  arrival_stamp := 0;
+  claim_stamp := 0;
   undefine lookup_age;
   undefine lookup_location;
   inputs_taken := false;
@@ -419,7 +483,7 @@ var
 begin
   used := entries_used();
 
-  -- writeback lookup: entry, else the quad behind the claim
+  -- writeback lookup: entry, else the waiting quad, less younger quads of its tile
   retired := ENTRIES;
   if !isundefined(lookup_age) then
     found := false;
@@ -427,11 +491,18 @@ begin
       if !isundefined(table[e].age) then
         if table[e].age = lookup_age & table[e].location = lookup_location then
           verdict := table[e].live;
-          for p: Pixel do
-            if covered_behind(lookup_location, p) then
-              verdict[p] := false;
-            endif;
-          endfor;
+
+          -- An old entry belongs to a tile that ended before every quad now
+          -- ahead of the table, so none of them takes its pixels.
+          if WRONG_TILE_MASK | !table[e].old then
+            for p: Pixel do
+              if masks(confirm, lookup_location, p, claim_stamp)
+                 | masks(stage_b, lookup_location, p, claim_stamp)
+                 | masked_from(0, lookup_location, p, claim_stamp) then
+                verdict[p] := false;
+              endif;
+            endfor;
+          endif;
           retired := e;
           found := true;
         endif;
@@ -442,9 +513,8 @@ begin
       if confirm.age = lookup_age then
         verdict := confirm.coverage;
         for p: Pixel do
-          if at(stage_b, lookup_location, p)
-             | (exists i: Position do i < intake_count & at(intake[i], lookup_location, p) endexists)
-             | (exists k: Lane do at(lanes[k], lookup_location, p) endexists) then
+          if masks(stage_b, lookup_location, p, confirm.stamp)
+             | masked_from(0, lookup_location, p, confirm.stamp) then
             verdict[p] := false;
           endif;
         endfor;
@@ -457,8 +527,7 @@ begin
       if stage_b.age = lookup_age then
         verdict := stage_b.coverage;
         for p: Pixel do
-          if (exists i: Position do i < intake_count & at(intake[i], lookup_location, p) endexists)
-             | (exists k: Lane do at(lanes[k], lookup_location, p) endexists) then
+          if masked_from(0, lookup_location, p, stage_b.stamp) then
             verdict[p] := false;
           endif;
         endfor;
@@ -473,8 +542,7 @@ begin
           if intake[i].age = lookup_age then
             verdict := intake[i].coverage;
             for p: Pixel do
-              if (exists j: Position do j > i & j < intake_count & at(intake[j], lookup_location, p) endexists)
-                 | (exists k: Lane do at(lanes[k], lookup_location, p) endexists) then
+              if masked_from(i + 1, lookup_location, p, intake[i].stamp) then
                 verdict[p] := false;
               endif;
             endfor;
@@ -597,6 +665,7 @@ begin
           table[e].age := confirm.age;
           table[e].location := confirm.location;
           table[e].live := confirm.coverage;
+          table[e].old := false;
           matched := true;
         endif;
       endfor;
@@ -622,6 +691,12 @@ begin
     endif;
     admit := !head.home
              | (!kill_queue_full & (head.written_back | used + reserved < ENTRIES));
+
+    -- A tile start waits for empty claim stages, so that every older quad
+    -- has reached the table when it marks the buffer's entries old.
+    if head.tile_start & (present(stage_b) | present(confirm)) then
+      admit := false;
+    endif;
   endif;
 
   undefine next_stage_b;
@@ -640,8 +715,11 @@ begin
           next_forward := stage_b.location = head.location;
         endif;
       endif;
-      word_valid_read := word_valid[head.location];
+      word_valid_read := word_valid[head.location] & !head.tile_start;
       read_word := owner[head.location];
+      if !word_valid_read then
+        undefine read_word;
+      endif;
     else
       undefine word_valid_read;
       undefine read_word;
@@ -670,6 +748,12 @@ begin
   if admit & head.tile_start then
     for l: Location do
       word_valid[l] := false;
+    endfor;
+    claim_stamp := head.stamp;
+    for e: Entry do
+      if !isundefined(table[e].age) then
+        table[e].old := true;
+      endif;
     endfor;
   endif;
 
@@ -723,6 +807,7 @@ begin
   undefine lookup_location;
   undefine lookup_expected;
   sort_table();
+  rotate_stamps();
   inputs_taken := false;
   if draining & !drained() then
     drain_cycles := drain_cycles + 1;
@@ -743,28 +828,21 @@ end;
 
 -- inputs accepted in the cycle before the edge: quads, lane 0 first, then the writeback
 
-ruleset lane0: 0..LANE0_CHOICES-1; lane1: 0..LANE1_CHOICES-1; lookup: 0..AGES do
+ruleset lane0: 0..LANE_CHOICES-1; lane1: 0..LANE_CHOICES-1; lookup: 0..AGES do
 rule "inputs"
-  !inputs_taken & allowed(lane0, lane1, lookup)
+  !inputs_taken
   & (!draining | (lane0 = 0 & (lookup < AGES | !exists a: Age do outstanding(a) endexists)))
+  & allowed(lane0, lane1, lookup)
 ==>
 var
   incoming: array[Lane] of Quad;
 begin
   undefine incoming;
   if lane0 != 0 then
-    decode(lane0, incoming[0]);
-    if incoming[0].home then
-      model_quad(next_age, incoming[0].location, incoming[0].coverage, incoming[0].tile_start, incoming[0].expected);
-    else
-      undefine model_owner;
-    endif;
-    next_age := (next_age + 1) % AGES;
+    accept(lane0, incoming[0]);
   endif;
   if lane1 != 0 then
-    decode(lane1_to_lane0(lane1), incoming[1]);
-    model_quad(next_age, incoming[1].location, incoming[1].coverage, false, incoming[1].expected);
-    next_age := (next_age + 1) % AGES;
+    accept(lane1, incoming[1]);
   endif;
   lanes := incoming;
 
@@ -799,13 +877,14 @@ invariant "entry live pixels match the sequential model"
     | (outstanding(table[e].age)
        & model_location[table[e].age] = table[e].location
        & forall p: Pixel do
-           model_live[table[e].age][p] = (table[e].live[p] & !covered_behind(table[e].location, p))
+           model_live[table[e].age][p] = (table[e].live[p] & !taken_ahead(table[e].age, p))
          endforall)
   endforall;
 
-invariant "one live owner per pixel"
+invariant "one live owner per pixel in the claimed tile"
   forall e: Entry do forall f: Entry do
     e = f | isundefined(table[e].age) | isundefined(table[f].age)
+    | table[e].old | table[f].old
     | table[e].location != table[f].location
     | forall p: Pixel do !(table[e].live[p] & table[f].live[p]) endforall
   endforall endforall;
@@ -827,6 +906,10 @@ invariant "no entry is left when all quads are written back"
   | !isundefined(lookup_age)
   | present(lanes[0]) | intake_count > 0 | present(stage_b) | present(confirm)
   | forall e: Entry do isundefined(table[e].age) endforall;
+
+invariant "claim stages hold only the claimed tile"
+  (!present(stage_b) | stage_b.stamp = claim_stamp)
+  & (!present(confirm) | confirm.stamp = claim_stamp);
 
 invariant "the slice drains"
   !draining | drained() | drain_cycles < DRAIN_LIMIT;
