@@ -67,7 +67,7 @@ Ports
    * - ``kill_credit``
      - 2
      - in
-     - Each bit returns one kill credit
+     - Each bit returns one credit to the pool of both lanes
    * - ``wb_valid``
      - 2
      - in
@@ -166,8 +166,12 @@ Kill-out
      - The victim has no live pixel left
 
 The block starts with 16 kill credits after reset, which is the size of the
-front end's kill buffer. Each kill sent takes one credit, and each bit of
-``kill_credit`` that is 1 at an edge returns one. The front end must not
+front end's kill buffer. The buffer is shared by both lanes, and the credits
+form one pool. Each kill sent takes one credit, whatever its lane, and each
+bit of ``kill_credit`` that is 1 at an edge returns one. The two bits only
+allow two returns per cycle, so a credit for a kill sent on lane 0 can come
+back on either bit. A front end with a separate buffer per lane does not fit
+this port. The front end must not
 return more credits than kills it has received since reset. Kills use lane 0
 before lane 1. Credits returned while ``rst_n`` is 0 are ignored, and the
 count goes back to 16, because the front end's kill buffer is reset with the
@@ -231,8 +235,6 @@ broken.
   is outstanding from its acceptance to the acceptance of its writeback
   request. A count alone is not enough, because one quad left outstanding
   while 2,048 others come and go would share its age with a newer one.
-* A tile buffer gets a ``tile_start`` quad only after every quad of that
-  buffer's previous tile has had its writeback request accepted.
 * Each slice can hold ``INFLIGHT_ENTRIES`` claimed quads (96 in this
   release). The front end can exceed that, but the slice then holds the
   next quad in its intake queue until a writeback frees an entry, which can
@@ -262,6 +264,16 @@ pixels taken, and ``no_live`` set when *V* has no live pixel left. One claim
 can kill up to four quads. Its kills are sent in the order of the lowest pixel
 of each group, and the kills of an older quad come before those of a younger
 one.
+
+Because a tile start removes the tags of its buffer, a quad of a later tile
+never takes a pixel from a quad of an earlier tile in the same buffer. The
+front end can therefore start a tile in a buffer whose earlier quads are
+still being shaded. They keep their live pixels, and their verdicts are not
+reduced by the new tile's quads. For example, quad A of tile 0 owns pixel 0
+of location L in buffer 0 and is outstanding when tile 2 starts in buffer 0.
+Quad B of tile 2 covers pixel 0 of L. B's claim finds no tag and kills
+nothing, and A's verdict holds pixel 0, whether A's writeback request is
+accepted before B, after B, or in the cycle of the tile start and B.
 
 A tag can be stale: its quad has had its writeback, and its age may since
 have come round again. Such a tag never takes a pixel, because an outstanding
@@ -309,7 +321,7 @@ Where requests meet
    * - A writeback request in the same cycle as a quad to the same location
      - The quad counts as earlier, so the verdict leaves out the pixels that the quad covers
    * - A writeback request for a quad still waiting to be claimed
-     - The verdict is the quad's coverage less the pixels covered by later quads accepted so far. The quad is claimed later, kills as usual, and holds no in-flight entry
+     - The verdict is the quad's coverage less the pixels covered by later quads of the same tile accepted so far. The quad is claimed later, kills as usual, and holds no in-flight entry
    * - A writeback request and a kill of the same quad
      - The kill may be dropped (see Ownership). Kill-out and verdict order is free between them
    * - Two writeback requests in one cycle to one slice
@@ -321,9 +333,13 @@ Where requests meet
    * - In-flight table full in one slice
      - Quads for that slice wait in its intake queue. Writebacks go on, and free entries
    * - ``tile_start`` on both lanes, or on lane 1 after a quad in lane 0
-     - Legal only for two different tile buffers, because a buffer's previous
-       quads must all be written back first. Each is handled in its place in
-       the order
+     - Each is handled in its place in the order, also when both name one
+       tile buffer. The second then removes the tags of the first, a tile of
+       one quad
+   * - ``tile_start`` while quads of earlier tiles in its buffer are outstanding
+     - They keep their pixels. The new tile's quads neither kill them nor
+       take pixels from their verdicts, also while those quads wait to be
+       claimed
    * - AXI4-Lite read and write of one register at one ``reg_clk`` edge
      - The read returns the value from before the write
 
@@ -334,7 +350,9 @@ Without contention, a kill leaves 7 cycles after its claiming quad was
 accepted, and a verdict 4 cycles after its writeback request. The
 specification's bounds are 9 and 6 cycles. Contention adds cycles: more than
 two kills in one cycle, two quads for one slice in one cycle, a full intake
-queue, missing kill credits or a stalled verdict port.
+queue, missing kill credits, a stalled verdict port, or a tile start, which
+waits in each slice until the quads ahead of it have left the two claim
+stages (at most two cycles).
 
 With addresses spread evenly over the slices and at most two kills per cycle
 on average, the block accepts two quads and two writeback requests in every

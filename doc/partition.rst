@@ -73,8 +73,9 @@ whole cycle.
      - Each bit returns one item credit from the top's queue for this slice
 
 A quad with ``home`` at 0 is the copy of a tile-start quad that belongs to
-another slice. It clears the tile buffer in order and is otherwise dropped:
-it takes no location, no entry, and gives no claim record.
+another slice. It clears the tile buffer in order, marks the buffer's
+in-flight entries as old, advances the buffer's tile stamp and is otherwise
+dropped: it takes no location, no entry, and gives no claim record.
 
 Every home quad gives one claim record, made of one to four kill items. A
 record with no kill is one item with ``has kill`` at 0. The last item of each

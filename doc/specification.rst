@@ -156,7 +156,10 @@ cycles are for contention only. No stage is added to absorb a timing problem.
 
 In the cycle before edge 2 the top decodes the slice and drives the long wire
 to it. The intake queue is bypassed when empty, so a quad that finds its
-slice idle goes from the slice input register straight into stage A.
+slice idle goes from the slice input register straight into stage A. A tile
+start, home quad or copy, leaves the intake queue only when stages A and B
+are both empty. They drain without stalls, so it waits at most two cycles,
+and every older quad of the slice is then in the in-flight table.
 
 Claim stage A works out the bank, the word address and the forwarding
 selects, and presents the read address to the macro, which captures it at
@@ -175,10 +178,11 @@ the four oldest records in the order queue's order, across all eight slices,
 and edge 7 loads the kill-out register.
 
 On the verdict path the slice looks the request up in the in-flight table in
-the cycle before edge 3. The answer is masked with every quad that is younger than
-the one written back, was accepted no later than the request and has not yet
-reached the table (in the slice input register, the intake queue, stages A
-and B and the confirm step). The lookup retires the entry. ``fpk_wb_order`` then lines the two
+the cycle before edge 3. The answer is masked with every quad of the same
+tile that is younger than the one written back, was accepted no later than
+the request and has not yet reached the table (in the slice input register,
+the intake queue, stages A and B and the confirm step). The lookup retires
+the entry. ``fpk_wb_order`` then lines the two
 lanes up in request order into the verdict register at edge 4.
 
 Claim forwarding
@@ -224,6 +228,14 @@ clears the 128 bits of its buffer in one cycle. A word whose valid bit is 0
 gives no candidates, and the first write to it in the new tile writes all
 four pixels, marking those the quad does not cover as having no owner.
 
+The full first write matters when quads of the buffer's earlier tile are
+still outstanding, which the front end is allowed. Take quad A (location L,
+all four pixels) still in flight when a tile starts in its buffer, then B
+covering pixel 0 of L and C covering pixel 1. With a masked write, B would
+set the word valid over pixels 1 to 3 that still name A, and C would kill A
+for pixel 1 although it belongs to another tile. The full write leaves pixel
+1 with no owner, so C kills nothing.
+
 Writeback checker
 ~~~~~~~~~~~~~~~~~
 
@@ -233,6 +245,37 @@ because the slice's table was full or kill credits ran out. The checker then
 answers with the quad's coverage less the pixels of younger quads ahead of
 the claim, and marks the waiting quad. When that quad is claimed it kills as
 usual but allocates no in-flight entry, because nothing would ever free it.
+
+Tile starts
+^^^^^^^^^^^
+
+The checker must not mask a quad with a younger quad of a later tile in the
+same buffer. Take A (location L, pixel 0) of tile 0, claimed and in flight,
+a short tile 1 in the other buffer, and tile 2 starting in A's buffer with a
+quad B at L covering pixel 0 that still waits in the intake queue when A's
+writeback arrives. B matches A's location, but it claims nothing from A,
+because the tile start removed A's tags, so A's verdict keeps pixel 0.
+
+Each slice therefore stamps every quad it receives, tile-start copies too,
+with the number of tile starts of its buffer received so far, counted
+modulo 32 in the slice input register (lane 0 before lane 1). The pipe ahead
+of the table holds at most 16 quads, so two stamps are equal exactly when
+no tile start of the buffer lies between the two quads. The intake queue
+pops a tile start only when claim stages A and B are empty, and at that pop
+the slice records the tile start's stamp as its buffer's claimed stamp and
+marks every in-flight entry of the buffer as old. The checker then masks
+
+* a table hit that is not old with the quads ahead of the table whose stamp
+  equals the claimed stamp of its buffer, and a table hit that is old with
+  none,
+* a waiting quad with the younger quads ahead of the table that carry its
+  own stamp.
+
+The wait for empty stages costs at most two cycles per tile start in each
+slice, and nothing when the slice is idle.
+
+Consistency
+^^^^^^^^^^^
 
 A writeback that retires an entry wins over a kill confirmed for the same
 entry in the same cycle. The kill is then dropped, which the Interface
@@ -283,14 +326,14 @@ that frees an entry always gets through.
      - Size
      - Reason
    * - Intake queue per slice (``INTAKE_DEPTH``)
-     - 8
-     - ``qin_ready`` is registered, so two quad pairs can arrive before it falls, all to one slice. The rest covers the return of the slice's quad credit.
+     - 12
+     - ``qin_ready`` is registered, so two quad pairs can arrive before it falls, all to one slice, and the return of the slice's quad credit takes a few cycles more. At 8, random bursts stopped ``qin_ready`` in about 0.1% of cycles.
    * - Kill items per slice in the top (``KILL_ITEM_DEPTH``)
      - 8
      - An item credit takes about four cycles to return to the slice, at up to two items per cycle
    * - Kill credits (``KILL_CREDITS``)
      - 16
-     - The front end's kill buffer. At two kills per cycle, 16 credits cover a return loop of 8 cycles.
+     - The front end's kill buffer, shared by both lanes, so ``fpk_kill_merge`` keeps one counter. At two kills per cycle, 16 credits cover a return loop of 8 cycles.
    * - Verdicts held in the top
      - at least 8
      - ``wb_ready`` is registered and a verdict takes four cycles, so four request cycles of two verdicts each can be past ``wb_ready`` when ``vd_ready`` falls
@@ -413,8 +456,8 @@ With 96 entries a slice fills once more than 768 quads are outstanding in
 all, which at 2 quads per cycle is a shading latency above 384 cycles, and
 ``qin_ready`` then stalls.
 
-An entry holds the age (11 bits), the location (8 bits), the live pixels (4)
-and a valid bit, 24 flip-flops. Three ports compare all entries (two
+An entry holds the age (11 bits), the location (8 bits), the live pixels (4),
+a valid bit and an old bit (see Tile starts), 25 flip-flops. Three ports compare all entries (two
 writeback lookups and the kill confirm). At 128 entries the table held 3,211
 of the slice's 4,363 flip-flops in the first synthesis (``slice-synth-1``),
 so it decides the slice's area. The rule was to keep 128 if that synthesis
@@ -575,6 +618,21 @@ The top's units are last reset at edge *r* + 1 and the slices at edge *r* +
 2, which is the deepest register. ``qin_ready`` and ``wb_ready`` therefore
 rise in cycle *r* + 3, and a quad accepted at edge *r* + 3 reaches its slice
 a cycle after the slice has left reset.
+
+The top's units are first reset at edge *a* + 2 and the slices at *a* + 3.
+Even the shortest reset of two cycles therefore holds both levels in reset
+together at one edge, and this overlap is what keeps slice-to-top traffic
+from outliving a reset. The quad credits and kill items that a slice sends
+leave slice registers and are taken by top registers whose valid bits the
+top's reset clears, and verdict pixels are read only under valid bits that
+``fpk_wb_order`` keeps itself. A credit or record that a slice sends at
+edge *a* + 2, its last edge before reset, is caught at *a* + 3 by a top
+register in reset. From *a* + 3 on, the slice's registers hold their reset
+values until the top has left reset. Without the overlap, a slice could
+return a credit for a quad of the old traffic after ``fpk_quad_dist`` had
+restored its count, and the count would hold one credit too many. Any
+change to the reset pipeline must keep the slices' first reset edge no later
+than the top's last one.
 
 A reset in mid-traffic drops every quad, kill, writeback and verdict inside
 the block. Owner tags, tile buffers and the credit count start afresh. The
@@ -948,24 +1006,36 @@ the claim RTL is written. ``make model`` runs both models, outside CI.
 
 Both run at the smallest size at which requests collide, with few locations,
 ages and entries, and fields that no longer matter are cleared to keep the
-state count down. What each model leaves out, its size and what it found are
-recorded here once it has run.
+state count down. Both let a tile start come while quads of its buffer are
+outstanding. The sizes and what each model leaves out are listed in the
+models' own notes. Two deliberately wrong variants must each give a
+counterexample: ``WRONG_FORWARD`` forwards from the pending-write register
+as DR-1 describes, and ``WRONG_TILE_MASK`` masks verdicts across tile starts
+as DR-20 describes.
 
 .. list-table::
    :header-rows: 1
 
-   * - Model run
-     - Size
+   * - Model run (``make model``, 4 threads)
      - States
+     - Time
      - Result
    * - ``fpk_messages``
-     - to be measured
-     - to be measured
-     - to be measured
+     - 6,166,656
+     - 92 s
+     - no error
    * - ``fpk_pipeline``
-     - to be measured
-     - to be measured
-     - to be measured
+     - 12,610,293
+     - 166 s
+     - no error
+   * - ``fpk_pipeline`` with ``WRONG_FORWARD`` (1 thread)
+     - 81,387
+     - 2 s
+     - counterexample after 4 edges
+   * - ``fpk_pipeline`` with ``WRONG_TILE_MASK`` (1 thread)
+     - 1,587
+     - under 1 s
+     - counterexample after 2 edges
 
 Verification
 ------------

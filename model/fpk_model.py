@@ -109,6 +109,8 @@ class OwnershipModel:
     def claim(self, quad):
         """Claims one quad. Returns its kills in output order, each with the
         serial number of its victim, and the quad's own serial number."""
+        # Quads of the old tile can still be outstanding. They keep their live
+        # pixels, because no quad of the new tile finds their tags.
         if quad.tile_start:
             for place in [p for p in self.owner if p[0] == quad.buffer]:
                 del self.owner[place]

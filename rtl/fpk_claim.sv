@@ -3,6 +3,8 @@
 // forward selects. Stage B gets the old owner word, replaces the pixels that
 // the quad just ahead wrote at the edge of the read, and groups the covered
 // pixels by old owner into up to four kill candidates for the in-flight table.
+// A tile start leaves the intake only when both stages are empty, and its
+// buffer then takes its stamp as the claimed tile.
 module fpk_claim
   import fpk_pkg::*;
 (
@@ -13,6 +15,7 @@ module fpk_claim
   // intake head
   input  logic                       head_valid,
   input  logic [SLICE_QUAD_BITS-1:0] head_data,
+  input  logic [TILE_STAMP_BITS-1:0] head_stamp,
   input  logic                       head_marked,
   output logic                       head_pop,
 
@@ -26,8 +29,14 @@ module fpk_claim
 
   output logic                       stage_a_valid,
   output logic [SLICE_QUAD_BITS-1:0] stage_a_data,
+  output logic [TILE_STAMP_BITS-1:0] stage_a_stamp,
   output logic                       stage_b_valid,
   output logic [SLICE_QUAD_BITS-1:0] stage_b_data,
+  output logic [TILE_STAMP_BITS-1:0] stage_b_stamp,
+
+  // per buffer, a tile start popped this cycle, and the stamp of the last one
+  output logic [1:0]                 tile_pop,
+  output logic [1:0][TILE_STAMP_BITS-1:0] claim_stamp,
 
   // stage B toward the in-flight table and the kill queue
   output logic                       alloc_valid,
@@ -68,14 +77,19 @@ module fpk_claim
   logic                     stage_b_marked;
   logic [1:0]               records_ahead;
   logic [1:0]               entries_ahead;
+  logic                     stages_empty;
   logic                     admit;
 
   assign records_ahead = {1'b0, stage_a_valid} + {1'b0, stage_b_valid};
   assign entries_ahead = {1'b0, stage_a_valid & ~stage_a_marked} + {1'b0, stage_b_valid & ~stage_b_marked};
+  assign stages_empty = ~stage_a_valid & ~stage_b_valid;
 
   // A quad written back before its claim takes no entry, so it does not wait
-  // for room in the table.
+  // for room in the table. A tile start waits until both stages have drained,
+  // so that every older quad of its buffer is in the table when the table
+  // marks that buffer's entries as old.
   assign head_pop = head_valid
+                    & (~head_clears | stages_empty)
                     & (~head_home
                        | (record_room[records_ahead] & (head_marked | entry_room[entries_ahead])));
   assign admit = head_pop & head_home;
@@ -92,6 +106,7 @@ module fpk_claim
     logic clear;
 
     assign clear = head_pop & head_clears & head_buffer == 1'(buffer);
+    assign tile_pop[buffer] = clear;
 
     for (genvar group = 0; group < GROUPS; group++) begin : g_group
       logic                   group_clk;
@@ -167,6 +182,7 @@ module fpk_claim
 
   always_ff @(posedge stage_a_clk) begin
     stage_a_data <= head_data;
+    stage_a_stamp <= head_stamp;
     stage_a_marked <= head_marked;
     stage_a_word_valid <= head_word_valid;
     stage_a_forward <= next_forward;
@@ -282,6 +298,7 @@ module fpk_claim
 
   always_ff @(posedge stage_b_clk) begin
     stage_b_data <= stage_a_data;
+    stage_b_stamp <= stage_a_stamp;
     stage_b_marked <= stage_a_marked | mark_stage_a;
     stage_b_write_pixels <= stage_a_write_pixels;
     stage_b_candidates <= next_candidate_valid;
@@ -301,6 +318,17 @@ module fpk_claim
 
   // A writeback of the stage B quad in this cycle also keeps it out of the table.
   assign alloc_valid = stage_b_valid & ~stage_b_marked & ~mark_stage_b;
+
+  // claimed tile of each buffer
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      claim_stamp <= '0;
+    end else begin
+      for (int buffer = 0; buffer < 2; buffer++)
+        if (tile_pop[buffer])
+          claim_stamp[buffer] <= head_stamp;
+    end
+  end
 
   // invariants
   logic [LOCATION_BITS-1:0] stage_b_location;
@@ -326,5 +354,9 @@ module fpk_claim
     |-> stage_a_forward == stage_b_write_pixels);
   claim_word_valid_after_write: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
     stage_a_valid && stage_a_forward != 4'b0000 |-> stage_a_word_valid);
+  claim_tile_pop_drained: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
+    tile_pop != 2'b00 |-> !stage_a_valid && !stage_b_valid);
+  claim_stamp_of_tile: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
+    head_pop && !head_clears |-> head_stamp == claim_stamp[head_buffer]);
 
 endmodule

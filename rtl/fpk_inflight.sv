@@ -3,6 +3,7 @@
 // claim's kill candidates are confirmed against live entries at the claimer's
 // location, and two writeback lookups per cycle read and retire entries. A
 // retire wins over a kill confirmed for the same entry in the same cycle.
+// An entry becomes old when a tile start of its buffer leaves the intake queue.
 module fpk_inflight
   import fpk_pkg::*;
 #(
@@ -15,6 +16,9 @@ module fpk_inflight
   // location of the quad in claim stage A
   input  logic                            probe_valid,
   input  logic [LOCATION_BITS-1:0]        probe_location,
+
+  // tile start popped from the intake, per buffer
+  input  logic [1:0]                      tile_pop,
 
   // quad in claim stage B
   input  logic                            alloc_valid,
@@ -32,6 +36,7 @@ module fpk_inflight
   input  logic [1:0][SLICE_WB_BITS-1:0]   lookup_data,
   output logic [1:0]                      lookup_hit,
   output logic [1:0][3:0]                 lookup_live,
+  output logic [1:0]                      lookup_old,
 
   // bit k is set while at least k + 1 entries are free
   output logic [2:0]                      entry_room
@@ -44,6 +49,7 @@ module fpk_inflight
   logic [ENTRIES-1:0][AGE_BITS-1:0]      age;
   logic [ENTRIES-1:0][LOCATION_BITS-1:0] location;
   logic [ENTRIES-1:0][3:0]               live;
+  logic [ENTRIES-1:0]                    old;
   logic [ENTRIES-1:0]                    location_match;
 
   // writeback lookups
@@ -60,6 +66,7 @@ module fpk_inflight
         lookup_live[lane] = lookup_live[lane] | ({4{hit[lane][entry]}} & live[entry]);
       end
       lookup_hit[lane] = hit[lane] != '0;
+      lookup_old[lane] = (hit[lane] & old) != '0;
     end
     retire = hit[0] | hit[1];
   end
@@ -131,6 +138,15 @@ module fpk_inflight
       valid <= '0;
     else
       valid <= (valid & ~retire) | allocate;
+  end
+
+  // The claim stages are empty when a tile start is popped, so every older
+  // quad of its buffer already has its entry here. An invalid entry's old
+  // bit is never read, so it needs no reset.
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < ENTRIES; entry++)
+      old[entry] <= ~allocate[entry]
+                    & (old[entry] | (valid[entry] & tile_pop[location[entry][INDEX_BITS]]));
   end
 
   // The live gate opens for every entry at the claimer's location, known a

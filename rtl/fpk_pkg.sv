@@ -16,6 +16,10 @@ package fpk_pkg;
   localparam int KILL_CREDITS = 16;
   localparam int INFLIGHT_ENTRIES = 96;
 
+  // Tile starts of a buffer are counted modulo 32. At most 16 quads stand
+  // between the slice input and the in-flight table, so their stamps never wrap.
+  localparam int TILE_STAMP_BITS = 5;
+
   // quad from the distributor to a slice
   localparam int SLICE_QUAD_BITS = 25;
   localparam int SQ_AGE = 0;

@@ -1,8 +1,9 @@
-// Slice partition. Quads for this slice pass the input register, the intake
-// queue and the two claim stages, and the in-flight table confirms their kills
-// into the kill queue. Writeback lookups go from the input register through the
-// table and the writeback checker into the verdict register in one cycle,
-// whatever the claim pipeline is doing. Every port is a flip-flop on this side.
+// Slice partition. Quads for this slice pass the input register, where each
+// takes the tile stamp of its buffer, the intake queue and the two claim
+// stages, and the in-flight table confirms their kills into the kill queue.
+// Writeback lookups go from the input register through the table and the
+// writeback checker into the verdict register in one cycle, whatever the claim
+// pipeline is doing. Every port is a flip-flop on this side.
 module fpk_slice
   import fpk_pkg::*;
 (
@@ -72,13 +73,49 @@ module fpk_slice
     wb_in_data <= {wb_data1, wb_data0};
   end
 
+  // tile stamps
+  // Each buffer counts the tile starts that reach the input register, lane 0
+  // first, and a quad's stamp is its buffer's count after its own tile start.
+  logic [1:0][TILE_STAMP_BITS-1:0] tile_count;
+  logic [1:0][TILE_STAMP_BITS-1:0] count_after_lane0;
+  logic [1:0][TILE_STAMP_BITS-1:0] count_after_lane1;
+  logic [1:0][TILE_STAMP_BITS-1:0] quad_in_stamp;
+  logic [1:0]                      quad_in_buffer;
+  logic [1:0]                      quad_in_tile_start;
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      quad_in_buffer[lane] = quad_in_data[lane][SQ_BUFFER];
+      quad_in_tile_start[lane] = quad_in_valid[lane] & quad_in_data[lane][SQ_TILE_START];
+    end
+
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      count_after_lane0[buffer] = tile_count[buffer]
+                                  + TILE_STAMP_BITS'(quad_in_tile_start[0] & quad_in_buffer[0] == 1'(buffer));
+      count_after_lane1[buffer] = count_after_lane0[buffer]
+                                  + TILE_STAMP_BITS'(quad_in_tile_start[1] & quad_in_buffer[1] == 1'(buffer));
+    end
+
+    quad_in_stamp[0] = count_after_lane0[quad_in_buffer[0]];
+    quad_in_stamp[1] = count_after_lane1[quad_in_buffer[1]];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      tile_count <= '0;
+    else
+      tile_count <= count_after_lane1;
+  end
+
   // intake queue
   logic                                        head_valid;
   logic [SLICE_QUAD_BITS-1:0]                  head_data;
+  logic [TILE_STAMP_BITS-1:0]                  head_stamp;
   logic                                        head_marked;
   logic                                        head_pop;
   logic [INTAKE_DEPTH-1:0]                     intake_valid;
   logic [INTAKE_DEPTH-1:0][SLICE_QUAD_BITS-1:0] intake_data;
+  logic [INTAKE_DEPTH-1:0][TILE_STAMP_BITS-1:0] intake_stamp;
   logic [INTAKE_DEPTH-1:0]                     intake_marked;
   logic [INTAKE_DEPTH-1:0]                     intake_mark;
 
@@ -88,12 +125,15 @@ module fpk_slice
     .test_mode   (test_mode),
     .in_valid    (quad_in_valid),
     .in_data     (quad_in_data),
+    .in_stamp    (quad_in_stamp),
     .head_valid  (head_valid),
     .head_data   (head_data),
+    .head_stamp  (head_stamp),
     .head_marked (head_marked),
     .head_pop    (head_pop),
     .entry_valid (intake_valid),
     .entry_data  (intake_data),
+    .entry_stamp (intake_stamp),
     .entry_marked(intake_marked),
     .mark_set    (intake_mark),
     .quad_credit (quad_credit)
@@ -106,8 +146,12 @@ module fpk_slice
   logic                       mark_stage_b;
   logic                       stage_a_valid;
   logic [SLICE_QUAD_BITS-1:0] stage_a_data;
+  logic [TILE_STAMP_BITS-1:0] stage_a_stamp;
   logic                       stage_b_valid;
   logic [SLICE_QUAD_BITS-1:0] stage_b_data;
+  logic [TILE_STAMP_BITS-1:0] stage_b_stamp;
+  logic [1:0]                 tile_pop;
+  logic [1:0][TILE_STAMP_BITS-1:0] claim_stamp;
   logic                       alloc_valid;
   logic                       record_valid;
   logic [3:0]                 candidate_valid;
@@ -120,6 +164,7 @@ module fpk_slice
     .test_mode       (test_mode),
     .head_valid      (head_valid),
     .head_data       (head_data),
+    .head_stamp      (head_stamp),
     .head_marked     (head_marked),
     .head_pop        (head_pop),
     .entry_room      (entry_room),
@@ -128,8 +173,12 @@ module fpk_slice
     .mark_stage_b    (mark_stage_b),
     .stage_a_valid   (stage_a_valid),
     .stage_a_data    (stage_a_data),
+    .stage_a_stamp   (stage_a_stamp),
     .stage_b_valid   (stage_b_valid),
     .stage_b_data    (stage_b_data),
+    .stage_b_stamp   (stage_b_stamp),
+    .tile_pop        (tile_pop),
+    .claim_stamp     (claim_stamp),
     .alloc_valid     (alloc_valid),
     .record_valid    (record_valid),
     .candidate_valid (candidate_valid),
@@ -142,6 +191,7 @@ module fpk_slice
   logic [3:0]      confirm_no_live;
   logic [1:0]      lookup_hit;
   logic [1:0][3:0] lookup_live;
+  logic [1:0]      lookup_old;
 
   fpk_inflight #(
     .ENTRIES(INFLIGHT_ENTRIES)
@@ -151,6 +201,7 @@ module fpk_slice
     .test_mode       (test_mode),
     .probe_valid     (stage_a_valid),
     .probe_location  (stage_a_data[SQ_INDEX +: LOCATION_BITS]),
+    .tile_pop        (tile_pop),
     .alloc_valid     (alloc_valid),
     .alloc_age       (stage_b_data[SQ_AGE +: AGE_BITS]),
     .alloc_location  (stage_b_data[SQ_INDEX +: LOCATION_BITS]),
@@ -164,6 +215,7 @@ module fpk_slice
     .lookup_data     (wb_in_data),
     .lookup_hit      (lookup_hit),
     .lookup_live     (lookup_live),
+    .lookup_old      (lookup_old),
     .entry_room      (entry_room)
   );
 
@@ -171,19 +223,27 @@ module fpk_slice
   logic [1:0][3:0] verdict_pixels;
 
   fpk_wb_check u_wb_check (
+    .clk           (clk),
+    .reset         (reset),
     .lookup_valid  (wb_in_valid),
     .lookup_data   (wb_in_data),
     .table_hit     (lookup_hit),
     .table_live    (lookup_live),
+    .table_old     (lookup_old),
     .input_valid   (quad_in_valid),
     .input_data    (quad_in_data),
+    .input_stamp   (quad_in_stamp),
     .intake_valid  (intake_valid),
     .intake_data   (intake_data),
+    .intake_stamp  (intake_stamp),
     .intake_marked (intake_marked),
     .stage_a_valid (stage_a_valid),
     .stage_a_data  (stage_a_data),
+    .stage_a_stamp (stage_a_stamp),
     .stage_b_valid (stage_b_valid),
     .stage_b_data  (stage_b_data),
+    .stage_b_stamp (stage_b_stamp),
+    .claim_stamp   (claim_stamp),
     .intake_mark   (intake_mark),
     .mark_stage_a  (mark_stage_a),
     .mark_stage_b  (mark_stage_b),
