@@ -79,20 +79,26 @@ set_output_delay {*}$register_clock -min 0 $axi_outputs
 
 # Reset and register phase, budgets of our own
 # rst_n reaches qin_ready and wb_ready through one AND gate, since both are
-# forced to 0 from the first cycle of reset. With 30% of the period for
-# rst_n, that port-to-port path keeps 1,176 - 35 - 353 - 530 = 258 ps for
+# forced to 0 from the first cycle of reset. With 28% of the period for
+# rst_n, that port-to-port path keeps 1,176 - 35 - 330 - 530 = 281 ps for
 # the gate, the port buffers and the wire from the west edge to the north
 # edge: at most about 510 um of repeated M6 or M7 at 0.4 ps per um, 205 ps.
+# The path also needs two hold buffers, and the reference register's
+# latency takes the late derate at one end and the early one at the other,
+# so at 353 ps the routed top of the second slice missed setup by 1.3 ps
+# with 2.0 ps of hold left, and no sizing of the buffers could fit both.
 # reg_phase leaves a flip-flop, and the AXI master samples it with clk.
-set_input_delay {*}$core_clock -max 353 [get_ports rst_n]
+set_input_delay {*}$core_clock -max 330 [get_ports rst_n]
 set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
 set_output_delay {*}$core_clock -max 706 [get_ports reg_phase]
 set_output_delay {*}$core_clock -min 0 [get_ports reg_phase]
 
 # Scan chain ends, budgets of our own
-# scan_out carries the last flip-flop of each chain in this mode too, so
-# both ends get 60% of the period outside, as reg_phase does.
-set_input_delay {*}$core_clock -max 706 [get_ports scan_in*]
+# scan_in drives the first flip-flop of a slice's chain, up to 460 um from
+# the west edge, so it keeps 470 ps outside, the least budget of the
+# functional ports. scan_out carries the last flip-flop of each chain in
+# this mode too and gets 60% of the period outside, as reg_phase does.
+set_input_delay {*}$core_clock -max 470 [get_ports scan_in*]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_clock -max 706 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]

@@ -68,7 +68,7 @@ set_input_delay {*}$core_clock -max 1180 $axi_inputs
 set_input_delay {*}$core_clock -min 0 $axi_inputs
 set_output_delay {*}$core_clock -max 1180 $axi_outputs
 set_output_delay {*}$core_clock -min 0 $axi_outputs
-set_input_delay {*}$core_clock -max 353 [get_ports rst_n]
+set_input_delay {*}$core_clock -max 330 [get_ports rst_n]
 set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
 set_output_delay {*}$core_clock -max 706 [get_ports reg_phase]
 set_output_delay {*}$core_clock -min 0 [get_ports reg_phase]

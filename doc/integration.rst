@@ -133,7 +133,7 @@ their reset values.
    * - Polarity
      - active low
    * - Timing
-     - synchronous to ``clk``, launched by a parent register, input delay at most 353 ps
+     - synchronous to ``clk``, launched by a parent register, input delay at most 330 ps
    * - Length
      - at least two ``clk`` cycles
    * - Ready after release

@@ -49,10 +49,23 @@ def read_def(path):
     return die, stripes
 
 
+def first_site(extent, pitch, pad):
+    """Offset of the first site along one side of the die.
+
+    Sites of the two rails alternate every half pitch. An odd number of
+    them, centred on the side, puts a site of the same rail at both ends.
+    """
+    half = pitch / 2
+    count = int((extent - pad) / half + 1e-9) + 1
+    if count % 2 == 0:
+        count -= 1
+    return (extent - half * (count - 1)) / 2
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
-    parser.add_argument("--pitch", type=float, default=50.0, help="bump pitch of one rail, um")
+    parser.add_argument("--pitch", type=float, default=40.0, help="bump pitch of one rail, um")
     parser.add_argument("--pad", type=float, default=16.0, help="pad width, um")
     parser.add_argument("--step", type=float, default=4.0, help="feed points along a stripe, um")
     arguments = parser.parse_args()
@@ -60,18 +73,22 @@ def main():
     die, stripes = read_def(arguments.def_file)
     half_pad = arguments.pad / 2
 
-    # VDD sites at half a pitch from the die's corner, VSS sites between them
-    origins = {"VDD": arguments.pitch / 2, "VSS": arguments.pitch}
+    # Each rail on a square array, centred on the die, the VSS array half a
+    # pitch off the VDD array in both directions
+    x_first = first_site(die[2] - die[0], arguments.pitch, arguments.pad)
+    y_first = first_site(die[3] - die[1], arguments.pitch, arguments.pad)
+    half = arguments.pitch / 2
+    origins = {"VDD": (x_first, y_first), "VSS": (x_first + half, y_first + half)}
     print(f"# Bump sites every {arguments.pitch:g} um for each rail, pads of {arguments.pad:g} um,")
     print(f"# written by flow/fpk_top/bumps.py from {arguments.def_file}")
-    for net, origin in origins.items():
+    for net, (x_origin, y_origin) in origins.items():
         if net not in stripes:
             sys.exit(f"no M9 stripes of {net}")
         points = []
         sites = 0
-        y = die[1] + origin
+        y = die[1] + y_origin
         while y + half_pad <= die[3]:
-            x = die[0] + origin
+            x = die[0] + x_origin
             while x + half_pad <= die[2]:
                 fed = 0
                 for stripe_x, low, high, width in stripes[net]:

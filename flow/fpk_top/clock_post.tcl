@@ -18,6 +18,15 @@ set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
+# Register port outputs in shift
+# In shift the register clock gate is held open and the register port's
+# outputs count from clk's mean arrival, not from reg_clk's. The gated
+# branch can arrive some 80 ps before that mean at the fast corner, which
+# left 14 of these outputs up to 20 ps short of hold in shift alone. The
+# functional constraints are all that the repair sees, so the outputs get
+# clk's reference for hold here as well.
+set_output_delay {*}[at_mean_arrival clk] -min 0 -add_delay [get_ports axi_* -filter "direction == output"]
+
 estimate_parasitics -placement
 
 # Tree as built
@@ -39,7 +48,8 @@ repair_timing_helper
 # one at the output, so hold asks for about 60 ps. The repair leaves the
 # path a few ps short after extraction, so two buffers go in ahead of the
 # output buffer, where setup has some 45 ps to spare at the slow corner.
-# Their names get a number appended, so they are found by pattern.
+# Their names get a number appended, so they are found by pattern. Their
+# sizes are settled after global routing (route_post.tcl).
 set block [ord::get_db_block]
 set unit [[ord::get_db_tech] getDbUnitsPerMicron]
 set port_buffer [[net_driver [[$block findBTerm qin_ready] getNet]] getInst]

@@ -40,8 +40,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4
 # slice pins fall on the top's M5 tracks), the core's end on the next
 # site and the margin. South to north: the margin, the back row of
 # slices, 25 rows of channel, the front row, 62 rows of north strip and
-# the margin. For the slice of 101.736 x 131.76 um this gives a die of
-# 460.08 x 289.17 um (1.59:1), channels of 11.976 um between the slice
+# the margin. For the slice of 92.88 x 120.15 um this gives a die of
+# 424.71 x 265.95 um (1.60:1), channels of 12.0 um between the slice
 # columns and 6.75 um between the rows.
 export TOP_WEST_COLUMN = 15
 export TOP_CHANNEL_LIMIT = 12
@@ -97,6 +97,7 @@ export HOLD_SLACK_MARGIN = 15
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route_post.tcl
 
 # Fill
 # Plain fillers only, in both flavours, as in the slice

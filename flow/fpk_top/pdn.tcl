@@ -60,26 +60,70 @@ while {$m5_offset < 0} {
 puts [format "pdn: M5 pairs every %.3f um at offset %.3f um, pin pitch %.3f um" \
     $m5_pitch $m5_offset [expr {$pin_pitch / double($unit)}]]
 
+# M8 pairs over the slices
+# Sign-off draws each slice's current at the two ends and the middle of
+# every M5 supply pin, and the current reaches those points along the
+# 0.12 um pin from the nearest via stack under an M8 strap, at about 4 ohm
+# per um. With pairs every 10.8 um that run was up to 9 um, and it took 4
+# to 6 mV of the drop. The pairs now repeat every 5.8 um or so, an even
+# number of them to the pitch of the two slice rows, so that both rows see
+# the same pattern. At no less than 5.6 um, the gap between two pairs holds
+# an M6 pair with room on both sides. The north edge of each slice row,
+# where the slices' signal pins are, lies midway between two pairs: stacks
+# closer than 0.65 um to those pins left the router spacing faults there.
+# With this slice that puts the VSS strap over the south end of every pin
+# and the VDD strap close to the middle.
+set mesh_width 1.6
+set mesh_spacing 1.0
+set pin_clearance 0.65
+set rows [lsort -real -unique [lmap slice $slices {expr {[lindex [$slice getLocation] 1] / double($unit)}}]]
+if {[llength $rows] != 2} {
+    error "expected two rows of slices, found rows at $rows"
+}
+lassign $rows back_y front_y
+set slice_height [expr {[$slice_master getHeight] / double($unit)}]
+set row_pitch [expr {$front_y - $back_y}]
+set m8_pitch [expr {$row_pitch / (2 * floor($row_pitch / 11.2))}]
+set pair_span [expr {2 * $mesh_width + $mesh_spacing}]
+set gap [expr {$m8_pitch - $pair_span}]
+if {$gap < 2 * $pin_clearance} {
+    error [format "M8 pairs every %.3f um leave %.3f um between pairs, less than twice %.2f um" \
+        $m8_pitch $gap $pin_clearance]
+}
+lassign [core_box] core_llx core_lly
+set north_edge [expr {$back_y + $slice_height - $core_lly}]
+set m8_offset [expr {fmod($north_edge - $gap / 2 - $pair_span + $mesh_width / 2, $m8_pitch)}]
+if {$m8_offset < 0} {
+    set m8_offset [expr {$m8_offset + $m8_pitch}]
+}
+
+# M6 pairs for the top's own cells, in every other gap between the M8
+# pairs, away from the slices' north edges. A stack from M5 to M8 is left
+# out where its M8 strap covers an M6 strap of the other net, which at one
+# M6 pair per M8 pair in step cut every VSS stack in the strip.
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch [expr {2 * $m8_pitch}]
+set m6_offset [expr {fmod($north_edge + $m8_pitch - ($m6_width + $m6_spacing) / 2, $m6_pitch)}]
+if {$m6_offset < 0} {
+    set m6_offset [expr {$m6_offset + $m6_pitch}]
+}
+puts [format "pdn: M8 pairs every %.4f um at offset %.4f um, M6 pairs every %.4f um at offset %.4f um" \
+    $m8_pitch $m8_offset $m6_pitch $m6_offset]
+
 # Mesh and the top's own cells
-# The M9 straps are the supply pins, where the bumps land. M8 runs
-# across the slices' vertical M5 supply pins, one pair every 10.8 um,
-# which gives each slice pin a via stack about every 11 um of its height.
-# M8 and M9 straps are 1.6 um wide, so that the mesh carries the whole
-# block's current from the bump sites within the top's share of the drop.
-# From 1 um of width the spacing table asks for 1 um between the two
-# nets of a pair. The offset of 2.0 um keeps the stacks from M5 to M8
-# clear of the M6 pairs: at 2.7 um and above, the stacks of one net were
-# all left out, and the top's own rows lost that supply. It also keeps the
-# M8 pairs 0.65 um or more from the slices' pin edges. At 1.4 um the
-# stacks in the channel stood on the back row's north edge, and the router
-# ended with 24 spacing faults among the slices' M5 pins there.
+# The M9 straps are the supply pins, where the bumps land, every 5.4 um,
+# so that a 16 um bump pad covers two or three straps of its rail. M8 and
+# M9 straps are 1.6 um wide, and from 1 um of width the spacing table asks
+# for 1 um between the two nets of a pair.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $m8_pitch -offset $m8_offset \
+    -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch 5.4 -offset 2.0 -extend_to_boundary
 
 # The via arrays above M6 are spaced by hand, because the default arrays
 # put the cuts closer than the rules allow.

@@ -1,7 +1,8 @@
 # Sixteen scan chains, stitched by location after a first global placement.
-# Chain i runs from scan_in[i] through a share of the top's flip-flops and
-# chain i mod 2 of slice i / 2 to scan_out[i]. Every top flip-flop inverts,
-# because the chain runs from QN to SI.
+# Chain i runs from scan_in[i] through chain i mod 2 of slice i / 2, as the
+# RTL connects them, and on from the slice's scan_out through a share of the
+# top's flip-flops to scan_out[i]. Every top flip-flop inverts, because the
+# chain runs from QN to SI.
 
 source $::env(FLOW_LIB_DIR)/floorplan.tcl
 source $::env(FLOW_LIB_DIR)/scan.tcl
@@ -73,21 +74,93 @@ foreach column $column_slices {
     set strip [lsort -integer -decreasing -index 1 [lrange $flops $taken [expr {$taken + $count - 1}]]]
     set first 0
     foreach chain $column_chains size $column_sizes {
-        dict set assigned $chain [lmap item [lrange $strip $first [expr {$first + $size - 1}]] {lindex $item 2}]
+        dict set assigned $chain [lrange $strip $first [expr {$first + $size - 1}]]
         incr first $size
     }
     incr taken $count
     incr k [llength $column_chains]
 }
 
+# Order of a share
+# The walk starts at the slice's scan_out pin and always takes the nearest
+# flip-flop left, except the one that ends the chain: the flip-flop nearest
+# the scan_out port among those on clk, outside the register clock gate.
+# The register port's flip-flops arrive up to 80 ps before the mean at the
+# fast corner, and a chain that ended on one took so many hold buffers to
+# scan_out that the path missed setup by 4 ps when timed flat.
+set clock_net [[$block findBTerm clk] getNet]
+set register_gate [[sta::sta_to_db_pin [lindex [get_property [get_clocks reg_clk] sources] 0]] getInst]
+
+proc manhattan {from to} {
+    return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+}
+
+proc pin_centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Clock gates between the clock port and an instance's clock pin
+proc clock_gates {inst clock_net} {
+    set gates {}
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne $clock_net} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [$driver findITerm CLK] eq "NULL" || [llength $gates] > 4} {
+            error "cannot trace the clock of [$inst getName] to [$clock_net getName]"
+        }
+        lappend gates $driver
+        set net [[$driver findITerm CLK] getNet]
+    }
+    return $gates
+}
+
+proc share_order {items start end clock_net register_gate} {
+    set last ""
+    for {set i 0} {$i < [llength $items]} {incr i} {
+        if {$register_gate in [clock_gates [lindex $items $i 2] $clock_net]} {
+            continue
+        }
+        if {$last eq "" || [manhattan [lrange [lindex $items $i] 0 1] $end] < [manhattan [lrange [lindex $items $last] 0 1] $end]} {
+            set last $i
+        }
+    }
+    if {$last eq ""} {
+        error "every flip-flop of the share is behind the register clock gate"
+    }
+    set final [lindex $items $last]
+    set left [lreplace $items $last $last]
+    set order {}
+    set here $start
+    while {[llength $left]} {
+        set nearest 0
+        set best [manhattan [lrange [lindex $left 0] 0 1] $here]
+        for {set i 1} {$i < [llength $left]} {incr i} {
+            set distance [manhattan [lrange [lindex $left $i] 0 1] $here]
+            if {$distance < $best} {
+                set nearest $i
+                set best $distance
+            }
+        }
+        set item [lindex $left $nearest]
+        lappend order [lindex $item 2]
+        set here [lrange $item 0 1]
+        set left [lreplace $left $nearest $nearest]
+    }
+    lappend order [lindex $final 2]
+    return $order
+}
+
 # Wiring
-# A chain's top flip-flops are split into a head before the slice and a
-# tail after it, alternately from west to east, so that both port ends of
-# the chain are top flip-flops near the west end of the chain's band. The
-# slice's own scan ports sit behind long wires inside the slice, and would
-# leave the 60% port budget of scan_in and scan_out no room for the run to
-# the west edge. The head runs west to east and the tail back east to west.
+# The slice's scan_in stays on its port, as synthesis left it. The slice's
+# scan_out is taken off the port and starts the chain's share of the top's
+# flip-flops, whose last QN drives the port.
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+set link_total 0
 for {set chain 0} {$chain < $chains} {incr chain} {
     set slice_name "u_slice[expr {$chain / 2}]"
     set slice_chain [expr {$chain % 2}]
@@ -97,36 +170,21 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     set slice_in [$slice findITerm "scan_in\[$slice_chain\]"]
     set slice_out [$slice findITerm "scan_out\[$slice_chain\]"]
+    set in_port [$block findBTerm "scan_in\[$chain\]"]
     set out_port [$block findBTerm "scan_out\[$chain\]"]
+    set in_net [$slice_in getNet]
+    if {$in_net eq "NULL" || $in_port ni [$in_net getBTerms]} {
+        error "$slice_name scan_in\[$slice_chain\] is not on scan_in\[$chain\]"
+    }
     set out_net [$slice_out getNet]
     if {$out_net eq "NULL" || $out_port ni [$out_net getBTerms]} {
         error "$slice_name scan_out\[$slice_chain\] does not drive scan_out\[$chain\]"
     }
 
-    set flops {}
-    foreach inst [dict get $assigned $chain] {
-        lappend flops [list [lindex [inst_centre $inst] 0] $inst]
-    }
-    set head {}
-    set tail {}
-    foreach {first second} [lmap item [lsort -integer -index 0 $flops] {lindex $item 1}] {
-        lappend head $first
-        if {$second ne ""} {
-            lappend tail $second
-        }
-    }
-    set tail [lreverse $tail]
+    set start [pin_centre [$slice_out getBBox]]
+    set end [pin_centre [$out_port getBBox]]
+    set order [share_order [dict get $assigned $chain] $start $end $clock_net $register_gate]
 
-    # scan_in, head, slice
-    set previous [port_net "scan_in\[$chain\]"]
-    foreach inst $head {
-        [$inst findITerm SI] connect $previous
-        set previous [pin_net $inst QN]
-    }
-    $slice_in disconnect
-    $slice_in connect $previous
-
-    # slice, tail, scan_out
     $slice_out disconnect
     $out_port disconnect
     if {[llength [$out_net getITerms]] == 0 && [llength [$out_net getBTerms]] == 0} {
@@ -134,21 +192,27 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     set previous [odb::dbNet_create $block "scan_link_$chain"]
     $slice_out connect $previous
-    foreach inst $tail {
+    set here $start
+    set length 0
+    foreach inst $order {
         [$inst findITerm SI] connect $previous
         set previous [pin_net $inst QN]
+        set centre [inst_centre $inst]
+        incr length [manhattan $here $centre]
+        set here $centre
     }
     $out_port connect $previous
+    incr length [manhattan $here $end]
+    incr link_total $length
 
-    puts $report "chain $chain: scan_in\[$chain\], [llength $head] top flip-flops,\
-        $slice_name chain $slice_chain, [llength $tail] top flip-flops, scan_out\[$chain\]"
-    foreach inst $head {
-        puts $report "  [$inst getName]"
-    }
+    puts $report "chain $chain: scan_in\[$chain\], $slice_name chain $slice_chain,\
+        [llength $order] top flip-flops, scan_out\[$chain\], [format %.0f [expr {$length / double($unit)}]] um"
     puts $report "  $slice_name chain $slice_chain"
-    foreach inst $tail {
+    foreach inst $order {
         puts $report "  [$inst getName]"
     }
-    puts "scan: chain $chain holds [llength $head] top flip-flops, $slice_name chain $slice_chain, [llength $tail] top flip-flops"
+    puts "scan: chain $chain holds $slice_name chain $slice_chain and [llength $order] top flip-flops,\
+        [format %.0f [expr {$length / double($unit)}]] um from the slice to the port"
 }
 close $report
+puts [format "scan: %.0f um of links from the slices' scan outputs to the ports" [expr {$link_total / double($unit)}]]
