@@ -32,3 +32,16 @@ top-route-8,fpk_top,detailed route,7.2,0.0,3.4,33,0,91980
 slice-signoff-4,fpk_slice,sign-off,49.9,0.0,13.7,,0,5475
 top-signoff-1,fpk_top,sign-off,7.5,0.0,11.5,,0,91980
 ci-slice-place-96,fpk_slice,placement,59.2,0.0,13.5,,,
+top-route-9,fpk_top,detailed route,-40.7,-187.9,-7.5,,,
+top-route-10,fpk_top,detailed route,16.0,0.0,-19.8,63,0,
+top-route-11,fpk_top,detailed route,9.9,0.0,-0.1,,0,
+top-route-12,fpk_top,detailed route,-0.5,-0.5,3.5,,,
+top-route-13,fpk_top,detailed route,5.9,0.0,2.6,52,0,91973
+top-route-14,fpk_top,detailed route,9.1,0.0,11.2,58,0,91960
+top-signoff-4,fpk_top,sign-off (slack and sdc only),38.5,0.0,13.6,,,
+slice-synth-2,fpk_slice,synthesis,,,,,,4741.0
+slice-route-6,fpk_slice,detailed route,27.9,0.0,17.5,0,0,5681
+slice-signoff-5,fpk_slice,sign-off,39.7,0.0,16.8,,0,5681
+slice-signoff-6,fpk_slice,sign-off (recorded),39.7,0.0,16.8,,0,5681
+top-route-15a,fpk_top,detailed route,-1.3,-1.3,2.0,,0,
+top-route-15,fpk_top,detailed route,16.8,0.0,11.8,,0,92006

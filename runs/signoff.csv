@@ -2,15 +2,15 @@ name,figure,value
 fpk_slice,bench_kill_latency_max,7
 fpk_slice,bench_sustained_quads_per_cycle,2
 fpk_slice,bench_verdict_latency_max,4
-fpk_slice,cell_area_um2,4497.42
+fpk_slice,cell_area_um2,4702.85
 fpk_slice,core_area_um2,10704.1
 fpk_slice,die_area_um2,11159.5
 fpk_slice,excepted_endpoints,0
 fpk_slice,exceptions,3
-fpk_slice,hold_slack_ns,0.013706
+fpk_slice,hold_slack_ns,0.016849
 fpk_slice,period_ns,1.176
-fpk_slice,power_mw,31.8169
-fpk_slice,setup_slack_ns,0.049924
-fpk_slice,synth_cells,27649
-fpk_slice,timed_endpoints,19396
-fpk_slice,wire_length_um,258739
+fpk_slice,power_mw,31.7555
+fpk_slice,setup_slack_ns,0.039699
+fpk_slice,synth_cells,28904
+fpk_slice,timed_endpoints,20326
+fpk_slice,wire_length_um,266506
