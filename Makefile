@@ -226,6 +226,9 @@ include scripts/checks.mk
 # The project's own sign-off scripts
 include scripts/own_checks.mk
 
+# Hand-off views and the whole sign-off
+include scripts/release.mk
+
 # Continuous integration, the README's test command
 .PHONY: ci
 ci:

@@ -23,8 +23,9 @@ The stamps add 5 bits to each of the 16 places ahead of the table (input
 register, 12 intake entries and both claim stages), two claimed stamps and
 two arrival counters, and the old bit to each of the 96 entries. The table's
 lookup now also reads the old bit of the hit entry, which loads the hit
-nets, and its path from the writeback lookup through retire and confirm to
-the kill queue stays the slice's worst.
+nets. The worst routed path runs from the stage B candidate registers
+through the table's confirm to the kill queue's count, +27.9 ps at the slow
+corner in the flow's own timing (``slice-route-6``).
 
 .. list-table::
    :header-rows: 1

@@ -30,6 +30,12 @@ step "signoff function fpk_top" \
 step "signoff function fpk_slice" \
   signoff run signoff/fpk_slice.toml -j "${threads}" --only lock,design,bench --out build/signoff/ci-slice-function
 
+# Line and branch coverage of the bench's runs on each level's RTL
+step "signoff coverage fpk_top" \
+  signoff run signoff/fpk_top.toml -j "${threads}" --only coverage --out build/signoff/ci-top-coverage
+step "signoff coverage fpk_slice" \
+  signoff run signoff/fpk_slice.toml -j "${threads}" --only coverage --out build/signoff/ci-slice-coverage
+
 # Own tests: reference model, bench traces, layout checks
 step "pytest" python3 -m pytest -q tests
 

@@ -15,6 +15,8 @@ view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
+view.set_config("ghost-cells-visible", "false")
+view.set_config("cell-box-flag", "false")
 view.load_layout(gds, 0)
 view.max_hier()
 view.clear_layers()
@@ -28,8 +30,10 @@ for name, source, colour, filled in layers:
     node.dither_pattern = 0 if filled else 1
     view.insert_layer(view.end_layers(), node)
 
-view.zoom_fit()
+# The top cell's own box, since the frames of empty macro cells reach out
+cell_view = view.cellview(0)
+box = cell_view.cell.dbbox()
+view.zoom_box(box)
 width = int(width)
-box = view.box()
 height = max(1, round(width * box.height() / box.width()))
 view.save_image(png, width, height)

@@ -1,0 +1,65 @@
+#!/usr/bin/env bash
+# Whole sign-off of both levels from the committed files. Each step runs even
+# when an earlier one failed, so that one run shows every miss; the last line
+# counts them. The slice is signed off before the top, whose level check
+# reads the slice's verdict.
+set -u
+cd "$(dirname "$0")/.."
+
+threads="${THREADS:-8}"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name="$1"
+  shift
+  echo "=== ${name}"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "--- ${name}: PASS ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("${name}")
+    echo "--- ${name}: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+# Verdict of a sign-off run: the last line of its log
+verdict() {
+  local log="$1"
+  shift
+  "$@" > "${log}" 2>&1
+  local status=$?
+  tail -n 1 "${log}"
+  grep -q '^SIGNOFF PASS' <(tail -n 1 "${log}") && test "${status}" -eq 0
+}
+
+mkdir -p build/signoff
+
+step "slice layout and views" make THREADS="${threads}" final-slice views-slice
+step "top layout and routed timing" make THREADS="${threads}" final-top timing-route-top
+step "hand-off views" make THREADS="${threads}" views
+step "signoff fpk_slice" verdict build/signoff/fpk_slice.log \
+  signoff run signoff/fpk_slice.toml -j "${threads}"
+# The top's drop analysis loads each slice with the power of the slice's own
+# run, and reads 0 mW without a word when that run is missing or partial.
+slice_power() {
+  python3 -c 'import json, sys
+figures = json.load(open("build/signoff/fpk_slice/report.json"))["figures"]
+power = figures.get("power_mw", 0)
+print(f"slice power for the top: {power} mW")
+sys.exit(0 if power > 0 else 1)'
+}
+step "slice power for the top" slice_power
+step "signoff fpk_top" verdict build/signoff/fpk_top.log \
+  signoff run signoff/fpk_top.toml -j "${threads}"
+step "flat timing" make THREADS="${threads}" flat-timing
+step "own checks" make THREADS="${threads}" own-checks
+
+for name in "${failures[@]}"; do
+  echo "failed: ${name}"
+done
+echo "signoff: ${passed} passed, ${failed} failed"
+test "${failed}" -eq 0
