@@ -43,7 +43,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 21,
+    "seconds": 23,
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",

@@ -43,7 +43,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 21,
+    "seconds": 23,
     "plusargs": [
       "+test=workload",
       "+test=same_location",

@@ -14,6 +14,7 @@ module fpk_tb;
   localparam bit [31:0] ID_VALUE = 32'h4650_4B01;
   localparam bit [31:0] CONFIG_VALUE = 32'h0010_0860;
   localparam int TABLE_ENTRIES = 96;
+  localparam int INTAKE_ENTRIES = 12;
   localparam int RUN_LIMIT = 60000;
   localparam int STALL_LIMIT = 3000;
 
@@ -163,6 +164,7 @@ module fpk_tb;
   int                pending_kills_of[longint];
 
   longint quads_accepted = 0;
+  longint accepted_in_slice[8] = '{default: 0};
   longint writebacks_accepted = 0;
   longint kills_seen = 0;
   longint kills_required_seen = 0;
@@ -170,6 +172,7 @@ module fpk_tb;
   longint kills_droppable_seen = 0;
   longint verdicts_seen = 0;
   longint kills_since_reset = 0;
+  longint kills_in_lane[2] = '{0, 0};
   int     kill_latency_max = 0;
   int     verdict_latency_max = 0;
   longint last_progress = 0;
@@ -207,7 +210,7 @@ module fpk_tb;
   quad_t       quad_of[longint];
   longint      accept_cycle[longint];
   bit          awaiting_writeback[longint];
-  int          outstanding_in_buffer[2] = '{0, 0};
+  longint      writeback_cycle[longint];
 
   // Writeback of the quads pushed from now on: -1 leaves it to the run's
   // automatic writebacks, -2 leaves it to the test, and 0 or more gives the
@@ -267,26 +270,22 @@ module fpk_tb;
     return int'({qy[4:1], qx[4:2]});
   endfunction
 
-  // The front end rules hold the stream back: the ages of outstanding quads
-  // within 1,024 consecutive ages, and a tile start only once its buffer is
-  // written back. Serial numbers and ages advance together.
-  function automatic bit quad_may_go(quad_entry_t entry, int lane, quad_entry_t first);
+  // The front end keeps the ages of outstanding quads within 1,024
+  // consecutive ages. Serial numbers and ages advance together. A tile start
+  // does not wait for the writebacks of its buffer's earlier tiles.
+  function automatic bit quad_may_go(quad_entry_t entry);
     longint oldest;
     if (awaiting_writeback.first(oldest) && entry.serial - oldest >= 1024) return 0;
-    if (entry.quad.tile_start) begin
-      if (outstanding_in_buffer[entry.quad.buffer] != 0) return 0;
-      if (lane == 1 && first.quad.buffer == entry.quad.buffer) return 0;
-    end
     return 1;
   endfunction
 
   function automatic void drive_quads();
     if (quad_presented == 2'b00 && !quad_pause && quad_queue.size() > 0) begin
-      if (quad_may_go(quad_queue[0], 0, quad_queue[0])) begin
+      if (quad_may_go(quad_queue[0])) begin
         quad_lane[0] = quad_queue.pop_front();
         quad_presented = 2'b01;
         if (!quad_lane[0].alone && quad_queue.size() > 0 && !quad_queue[0].alone &&
-            quad_may_go(quad_queue[0], 1, quad_lane[0])) begin
+            quad_may_go(quad_queue[0])) begin
           quad_lane[1] = quad_queue.pop_front();
           quad_presented = 2'b11;
         end
@@ -410,6 +409,10 @@ module fpk_tb;
   // ---------------------------------------------------------------------
   // Kill credits and verdict ready
 
+  // The front end's kill buffer is one pool of 16 entries for both lanes,
+  // and block_credits is its free room. A kill on either lane takes an
+  // entry, and a credit on either bit frees one, so a kill that finds the
+  // buffer full is an overflow.
   int     block_credits = CREDITS;
   longint credit_due[$];
   bit     credit_hold = 0;
@@ -419,6 +422,7 @@ module fpk_tb;
   int     credit_low_water = -1;
   bit     credit_in_reset = 0;
   int     credits_this_cycle = 0;
+  longint credit_pair_cycles = 0;
 
   int     verdict_stall_percent = 0;
   int     verdict_stall_burst = 1;
@@ -446,8 +450,10 @@ module fpk_tb;
     end
     repeat (count) void'(credit_due.pop_front());
     credits_this_cycle = count;
-    if (count == 2) kill_credit = 2'b11;
-    else if (count == 0) kill_credit = 2'b00;
+    if (count == 2) begin
+      kill_credit = 2'b11;
+      credit_pair_cycles++;
+    end else if (count == 0) kill_credit = 2'b00;
     else if (credit_lanes == 2'b11) kill_credit = random32()[0] ? 2'b10 : 2'b01;
     else kill_credit = credit_lanes;
   endfunction
@@ -475,6 +481,7 @@ module fpk_tb;
     bit [2:0]  prot;
     int        order;
     int        gap;
+    longint    expected;
   } axi_op_t;
 
   typedef struct {
@@ -567,10 +574,13 @@ module fpk_tb;
     op.prot = 3'(random32());
     op.order = order;
     op.gap = gap < 1 ? 1 : gap;
+    op.expected = -1;
     axi_write_ops.push_back(op);
   endfunction
 
-  function automatic void axi_read(bit [11:0] addr);
+  // A read of a counter or STATUS is checked against a window of the
+  // bench's own counts, unless an exact value is given.
+  function automatic void axi_read(bit [11:0] addr, longint expected = -1);
     axi_op_t op;
     op.write = 0;
     op.addr = addr;
@@ -579,6 +589,7 @@ module fpk_tb;
     op.prot = 3'(random32());
     op.order = 0;
     op.gap = 0;
+    op.expected = expected;
     axi_read_ops.push_back(op);
   endfunction
 
@@ -778,6 +789,11 @@ module fpk_tb;
       return;
     end
     if (resp !== 2'd0) fail($sformatf("%s: rresp %0d, expected OKAY", where, resp));
+    if (entry.op.expected >= 0) begin
+      if (data !== 32'(entry.op.expected))
+        fail($sformatf("%s: 0x%08h, expected 0x%08h", where, data, 32'(entry.op.expected)));
+      return;
+    end
     case (index)
       0: if (data !== ID_VALUE) fail($sformatf("%s: ID 0x%08h, expected 0x%08h", where, data, ID_VALUE));
       1: if (data !== CONFIG_VALUE)
@@ -923,8 +939,6 @@ module fpk_tb;
     pending_kills_of.delete();
     awaiting_writeback.delete();
     companion.delete();
-    outstanding_in_buffer[0] = 0;
-    outstanding_in_buffer[1] = 0;
     writeback_list.delete();
     block_credits = CREDITS;
     credit_due.delete();
@@ -1036,7 +1050,9 @@ module fpk_tb;
       if (counters_run) counted_kills++;
       last_progress = now;
       credit_events++;
-      if (block_credits <= 0) fail($sformatf("kill-out lane %0d: kill sent with no credit", lane));
+      kills_in_lane[lane]++;
+      if (block_credits <= 0)
+        fail($sformatf("kill-out lane %0d: kill overflows the front end's kill buffer of %0d", lane, CREDITS));
       else block_credits--;
       owe_credit();
       match_kill(kill, lane);
@@ -1104,6 +1120,7 @@ module fpk_tb;
     expected_kill_t kills[$];
     if (trace) $display("TRACE %0d Q %0d %012h", now, lane, {21'b0, entry.quad});
     accept_cycle[entry.serial] = now;
+    accepted_in_slice[slice_of(entry.quad.qx, entry.quad.qy)]++;
     quads_accepted++;
     if (counters_run) counted_quads++;
     last_progress = now;
@@ -1115,8 +1132,7 @@ module fpk_tb;
       if (pending_kills_of.exists(kills[i].victim)) pending_kills_of[kills[i].victim]++;
       else pending_kills_of[kills[i].victim] = 1;
     end
-    awaiting_writeback[entry.serial] = entry.quad.buffer;
-    outstanding_in_buffer[entry.quad.buffer]++;
+    awaiting_writeback[entry.serial] = 1;
     if (entry.writeback_low >= 0)
       schedule_writeback(entry.serial, now + random_range(entry.writeback_low, entry.writeback_high), 0);
     else if (entry.writeback_low == -1 && auto_writeback_min >= 0)
@@ -1153,8 +1169,8 @@ module fpk_tb;
         if (expected_kills[i].victim == found) expected_kills[i].droppable = 1;
       end
     end
-    if (entry.serial >= 0 && awaiting_writeback.exists(entry.serial)) begin
-      outstanding_in_buffer[awaiting_writeback[entry.serial]]--;
+    if (entry.serial >= 0) begin
+      writeback_cycle[entry.serial] = now;
       awaiting_writeback.delete(entry.serial);
     end
   endfunction
@@ -1471,7 +1487,82 @@ module fpk_tb;
         wait_queue_below(2);
       end
     end
+    settle();
+    partial_first_write();
     finish_run();
+  endtask
+
+  // A quad A owns all four pixels of L in buffer 0 and stays outstanding
+  // over a tile start of that buffer. B and C then take pixels 0 and 1 of L,
+  // back to back so that C forwards from B's write, on both lanes, or far
+  // enough apart that C reads B's word from the macro. B's write is the
+  // first to L in the new tile, so pixel 1 must read back with no owner:
+  // nothing kills A, and A's verdict keeps all four pixels.
+  task automatic partial_first_write();
+    int slices[3] = '{2, 7, 4};
+    int spacings[3] = '{1, 0, 10};
+
+    push_writeback_low = -2;
+    foreach (slices[k]) begin
+      foreach (spacings[j]) begin
+        int     s = slices[k];
+        int     index = 48 + 4 * k + j;
+        bit     same_slice = (k + j) % 2 == 1;
+        longint owner;
+        longint first;
+        longint second;
+        longint start;
+
+        owner = push_quad(s, index, 0, 4'hF);
+        wait_accepted(owner);
+        tick(12);
+        start = push_quad(same_slice ? s : (s + 3) % 8, same_slice ? index + 64 : 0, 0, 4'h6, 1, 1);
+        wait_accepted(start);
+        first = push_quad(s, index, 0, 4'b0001, 0, spacings[j] != 0);
+        if (spacings[j] > 1) begin
+          wait_accepted(first);
+          tick(spacings[j]);
+        end
+        second = push_quad(s, index, 0, 4'b0010, 0, spacings[j] != 0);
+        wait_accepted(second);
+        if (spacings[j] <= 1 && accept_cycle[second] - accept_cycle[first] != longint'(spacings[j]))
+          fail($sformatf("partial first write: B and C accepted %0d cycles apart, not %0d",
+                         accept_cycle[second] - accept_cycle[first], spacings[j]));
+        tick(12);
+        schedule_writeback(owner, now, 0);
+        schedule_writeback(first, now + 4, 0);
+        schedule_writeback(second, now + 4, 0);
+        schedule_writeback(start, now + 5, 0);
+        tick(16);
+      end
+    end
+    settle();
+
+    // The same in every slice and buffer and in each group of 16 words,
+    // with both buffers starting a tile over the owners.
+    begin
+      longint owners[$];
+      longint takers[$];
+
+      for (int group = 0; group < 8; group++)
+        for (int s = 0; s < 8; s++)
+          for (int buffer = 0; buffer < 2; buffer++)
+            owners.push_back(push_quad(s, 16 * group + (s + group) % 16, 1'(buffer), 4'hF));
+      wait_queue_below(0);
+      tick(12);
+      takers.push_back(push_quad(1, 127, 0, 4'h8, 1));
+      takers.push_back(push_quad(6, 127, 1, 4'h8, 1));
+      for (int group = 0; group < 8; group++)
+        for (int s = 0; s < 8; s++)
+          for (int buffer = 0; buffer < 2; buffer++)
+            takers.push_back(push_quad(s, 16 * group + (s + group) % 16, 1'(buffer), 4'(1 << (group % 4))));
+      wait_queue_below(0);
+      tick(12);
+      foreach (owners[i]) schedule_writeback(owners[i], now + i / 2, 0);
+      foreach (takers[i]) schedule_writeback(takers[i], now + 70 + i / 2, 0);
+    end
+    push_writeback_low = -1;
+    settle();
   endtask
 
   // Filler quads that keep the ages moving, away from the locations under
@@ -1624,7 +1715,45 @@ module fpk_tb;
       end
       wait_queue_below(0);
     end
+    settle();
+    other_buffer_kept();
     finish_run();
+  endtask
+
+  // A tile start leaves the other buffer alone. In every slice, P owns all
+  // four pixels of a word in one buffer, and the other buffer starts a tile.
+  // Q then takes pixel 0 from P, which needs P's tag, and R takes pixel 1
+  // with P's writeback one cycle behind it, which must still see R as a
+  // quad of P's own tile.
+  task automatic other_buffer_kept();
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      longint owners[8];
+      longint others[$];
+
+      push_writeback_low = -2;
+      for (int s = 0; s < 8; s++) owners[s] = push_quad(s, 33, 1'(buffer), 4'hF);
+      wait_queue_below(0);
+      tick(12);
+      others.push_back(push_quad(buffer * 7, 34, !1'(buffer), 4'h9, 1));
+      for (int s = 0; s < 8; s++) others.push_back(push_quad(s, 33, 1'(buffer), 4'b0001));
+      wait_queue_below(0);
+      tick(16);
+      companion_delay = 1;
+      companion_hold = 0;
+      for (int s = 0; s < 8; s++) begin
+        longint serial = push_quad(s, 33, 1'(buffer), 4'b0010, 0, 1);
+        companion[serial] = owners[s];
+        others.push_back(serial);
+        tick(3);
+      end
+      wait_queue_below(0);
+      tick(12);
+      foreach (others[i]) schedule_writeback(others[i], now + i / 2, 0);
+      push_writeback_low = -1;
+      companion_delay = 60;
+      companion_hold = 1;
+      settle();
+    end
   endtask
 
   // Random verdict, B and R stalls with quads, kills and register traffic.
@@ -1738,7 +1867,135 @@ module fpk_tb;
     end
 
     for (int pair = 0; pair < 4; pair++) sweep_full_tables(2 * pair, 1'(pair));
+    old_tile_verdicts();
     finish_run();
+  endtask
+
+  // Quad A of tile 0 in buffer 0 owns pixel 0 of L. After a short tile 1 in
+  // buffer 1, tile 2 starts in buffer 0 and quad B of tile 2 covers pixel 0
+  // of L. The tile start removed A's tag, so B takes nothing from A, and a
+  // writeback of A while B is still ahead of the table keeps pixel 0.
+  task automatic old_tile_verdicts();
+    push_writeback_low = -2;
+
+    // B held behind a full table, with A claimed, then with A waiting too
+    for (int waiting = 0; waiting < 2; waiting++) begin
+      int     s = 3 + 2 * waiting;
+      int     index = 9 + waiting;
+      longint held[$];
+      longint others[$];
+      longint owner;
+      longint newer;
+      longint newest;
+
+      if (!waiting) owner = push_quad(s, index, 0, 4'b0001);
+      for (int i = 0; held.size() < TABLE_ENTRIES - 1 + waiting; i++) begin
+        if (i != index) held.push_back(push_quad(s, i, 0, 4'hF));
+        if (quad_queue.size() > 16) wait_queue_below(8);
+      end
+      if (waiting) owner = push_quad(s, index, 0, 4'b0001);
+      wait_accepted(held[held.size() - 1]);
+      wait_accepted(owner);
+      tick(30);
+      others.push_back(push_quad((s + 1) % 8, 3, 1, 4'hF, 1));
+      others.push_back(push_quad((s + 2) % 8, 3, 1, 4'h3));
+      others.push_back(push_quad((s + 4) % 8, 5, 0, 4'hC, 1));
+      newer = push_quad(s, index, 0, 4'b0001);
+      wait_accepted(newer);
+      tick(6);
+      schedule_writeback(owner, now, 0);
+      tick(6);
+
+      // Eight tiles of one quad each, elsewhere, whose starts queue behind B,
+      // then C of the last one over B. C is younger than B but of another
+      // tile, so B's writeback while both wait keeps pixel 0 as well.
+      for (int t = 0; t < 8; t++) others.push_back(push_quad((s + 1 + t % 7) % 8, 20 + t, 0, 4'h1, 1));
+      newest = push_quad(s, index, 0, 4'b0011);
+      wait_accepted(newest);
+      tick(6);
+      schedule_writeback(newer, now, 0);
+      tick(12);
+      foreach (held[i]) schedule_writeback(held[i], now + i / 2, 0);
+      foreach (others[i]) schedule_writeback(others[i], now + 2, 0);
+      schedule_writeback(newest, now + 80, 0);
+      settle();
+    end
+
+    // B in the slice input register, claim stage A, stage B or the table
+    // when A's lookup is made. B comes behind a tile start on lane 0, starts
+    // the tile itself, or starts a second tile of buffer 0 on lane 1 behind
+    // a tile of one quad. On odd distances A's writeback is on lane 1.
+    for (int shape = 0; shape < 3; shape++) begin
+      for (int distance = 0; distance <= 4; distance++) begin
+        int     s = (shape * 5 + distance) % 8;
+        int     index = 70 + 5 * shape + distance;
+        longint owner;
+        longint short_tile;
+        longint start = -1;
+        longint newer;
+        longint quad_cycle;
+
+        owner = push_quad(s, index, 0, 4'b0001);
+        wait_accepted(owner);
+        tick(12);
+        short_tile = push_quad((s + 1) % 8, index, 1, 4'hF, 1, 1);
+        wait_accepted(short_tile);
+        tick(3);
+        quad_cycle = now;
+        case (shape)
+          0: begin
+            start = push_quad((s + 2) % 8, 6, 0, 4'hF, 1);
+            newer = push_quad(s, index, 0, 4'b0001);
+          end
+          1: newer = push_quad(s, index, 0, 4'b0011, 1, 1);
+          default: begin
+            start = push_quad((s + 2) % 8, 6, 0, 4'hF, 1);
+            newer = push_quad(s, index, 0, 4'b0001, 1);
+          end
+        endcase
+        if (distance % 2 == 1) schedule_writeback(short_tile, quad_cycle + distance, 0);
+        schedule_writeback(owner, quad_cycle + distance, 0);
+        wait_accepted(newer);
+        tick(distance + 2);
+        if (accept_cycle[newer] != quad_cycle || writeback_cycle[owner] != quad_cycle + distance)
+          fail($sformatf("old tile verdicts: B accepted in cycle %0d and A written back in cycle %0d, not %0d and %0d",
+                         accept_cycle[newer], writeback_cycle[owner], quad_cycle, quad_cycle + distance));
+        if (distance % 2 == 0) schedule_writeback(short_tile, now, 0);
+        if (start >= 0) schedule_writeback(start, now, 0);
+        schedule_writeback(newer, now + 1, 0);
+        tick(16);
+      end
+    end
+
+    // In every slice, A comes directly ahead of the tile start, on the lane
+    // before it or in the cycle before, so that the tile start waits for A
+    // to leave the claim stages. A's lookup then finds A in the table while
+    // B is still ahead of it.
+    for (int s = 0; s < 8; s++) begin
+      for (int shape = 0; shape < 2; shape++) begin
+        int     distance = 1 + (s + shape) % 2;
+        int     index = 88 + 2 * s + shape;
+        longint owner;
+        longint start;
+        longint newer;
+
+        owner = push_quad(s, index, 0, 4'b0001, 0, shape == 1);
+        start = push_quad((s + 3) % 8, 7, 0, 4'hF, 1, shape == 1);
+        newer = push_quad(s, index, 0, 4'b0001, 0, 1);
+        wait_accepted(newer);
+        schedule_writeback(owner, accept_cycle[newer] + distance, 0);
+        tick(distance + 2);
+        if (accept_cycle[newer] - accept_cycle[owner] != 1 + shape ||
+            writeback_cycle[owner] != accept_cycle[newer] + distance)
+          fail($sformatf("old tile verdicts: A, B and A's writeback in cycles %0d, %0d and %0d, not %0d cycles apart",
+                         accept_cycle[owner], accept_cycle[newer], writeback_cycle[owner], 1 + shape));
+        schedule_writeback(start, now, 0);
+        schedule_writeback(newer, now + 1, 0);
+        tick(16);
+      end
+    end
+    push_writeback_low = -1;
+    settle();
   endtask
 
   task automatic wait_writebacks_sent();
@@ -2107,6 +2364,7 @@ module fpk_tb;
     expect_credits_spent("after power-on reset");
     settle();
 
+    reset_sweep();
     reset_mid_traffic(2, 1, "reset 1");
     expect_credits_spent("after reset 1");
     settle();
@@ -2129,6 +2387,103 @@ module fpk_tb;
     push_kill_pairs(16, 20);
     settle();
     finish_run();
+  endtask
+
+  // Resets of exactly two cycles, started at ten offsets into a busy period
+  // in which slice 5 gets two quads a cycle. Its intake queue is full and
+  // pops every cycle, kills leave and credits come back. A slice that left
+  // reset after the top would return a credit for a quad popped after the
+  // top's reset, or hand the merge a stale claim record. Slice 5 and, in
+  // turn, every other slice then have their intake queues filled, and the
+  // quads lost, repeated or misplaced there show as wrong kills.
+  task automatic reset_sweep();
+    auto_writeback_min = 24;
+    auto_writeback_max = 48;
+    hold_percent = 100;
+    credit_delay_min = 1;
+    credit_delay_max = 2;
+    for (int offset = 0; offset < 10; offset++) begin
+      longint full_at = -1;
+      int     step = 0;
+
+      settle();
+      while (full_at < 0 || now < full_at + offset) begin
+        if (quad_queue.size() < 4) begin
+          void'(push_quad(5, 40 + step % 4, 0, 4'hF));
+          void'(push_quad(5, 40 + step % 4, 0, 4'hF));
+          step++;
+        end
+        if (full_at < 0 && qin_ready === 1'b0 && quad_presented != 0) full_at = now;
+        if (step > 200) begin
+          fail("reset sweep: slice 5 never backed up to qin_ready");
+          break;
+        end
+        tick();
+      end
+      if (required_kills_left() == 0) fail($sformatf("reset sweep: no kill inside at offset %0d", offset));
+      credit_in_reset = 1'(offset);
+      request_reset(2);
+      tick(2);
+      credit_in_reset = 0;
+      quad_queue.delete();
+
+      // slice 5, which may have popped as the reset came, and one more
+      begin
+        int partner = offset % 7 < 5 ? offset % 7 : offset % 7 + 1;
+        fill_intakes('{5, partner}, offset);
+      end
+    end
+    settle();
+    auto_writeback_min = 10;
+    auto_writeback_max = 30;
+    credit_delay_max = 1;
+  endtask
+
+  // The slices' tables are filled, so that nothing is claimed and every
+  // quad credit is back in the top. Then each slice in turn gets 14 quads in
+  // pairs on one location, which fill its intake queue to its 12 entries.
+  // On every other turn the first nine come one a cycle, which is the order
+  // that uses every credit the top holds, so a credit too many overflows the
+  // queue.
+  // Freeing 14 entries then lets the slice claim them, each second quad of a
+  // pair killing the first.
+  task automatic fill_intakes(int slices[2], int turn);
+    longint held[2][TABLE_ENTRIES];
+    longint filled[$];
+
+    push_writeback_low = -2;
+    for (int i = 0; i < TABLE_ENTRIES; i++) begin
+      for (int k = 0; k < 2; k++) held[k][i] = push_quad(slices[k], i, 1, 4'hF);
+      if (quad_queue.size() > 16) wait_queue_below(8);
+    end
+    wait_accepted(held[1][TABLE_ENTRIES - 1]);
+    tick(12);
+
+    for (int k = 0; k < 2; k++) begin
+      int     s = slices[k];
+      bit     singles = (k + turn) % 2 == 1;
+      longint taken_before = accepted_in_slice[s];
+      longint waiting;
+
+      for (int j = 0; j < 14; j++) filled.push_back(push_quad(s, 100 + j / 2, 0, 4'hF, 0, singles && j < 9));
+      tick(30);
+      waiting = accepted_in_slice[s] - taken_before;
+      if (waiting > INTAKE_ENTRIES)
+        fail($sformatf("reset sweep: slice %0d took %0d quads behind its full table, its intake queue holds %0d", s,
+                       waiting, INTAKE_ENTRIES));
+      if (!singles && waiting < INTAKE_ENTRIES)
+        fail($sformatf("reset sweep: slice %0d took only %0d quads behind its full table, so its intake queue never filled",
+                       s, waiting));
+      for (int i = 0; i < 14; i++) schedule_writeback(held[k][i], now + i / 2, 0);
+      wait_queue_below(0);
+      tick(20);
+    end
+
+    for (int i = 14; i < TABLE_ENTRIES; i++)
+      for (int k = 0; k < 2; k++) schedule_writeback(held[k][i], now + i - 14, 0);
+    foreach (filled[i]) schedule_writeback(filled[i], now + i / 2, 1);
+    push_writeback_low = -1;
+    settle();
   endtask
 
   // Credits withheld until the block stops; then returned on one bit, the
@@ -2181,6 +2536,12 @@ module fpk_tb;
     tick(2);
     credit_in_reset = 0;
     quad_queue.delete();
+
+    // The quads still on the lanes at the reset are taken after it. Credits
+    // stay withheld, so STATUS is 16 less the kills they made.
+    tick(40);
+    axi_read(12'h00C, CREDITS - kills_since_reset);
+    wait_axi_idle();
     expect_credits_spent("kill_credits, after reset");
     settle();
 
@@ -2199,8 +2560,86 @@ module fpk_tb;
     settle();
     axi_read(12'h00C);
 
+    credit_pool();
     backlog_every_slice();
     finish_run();
+  endtask
+
+  // The 16 credits are one pool for the front end's one kill buffer, and a
+  // credit bit belongs to no kill lane. Kills one a cycle, all in lane 0,
+  // get their credits back on bit 1 alone. Kills two a cycle get theirs on
+  // bit 0 alone, one a cycle at most, so the pool runs dry. Then credits
+  // come back on both bits in one cycle.
+  task automatic credit_pool();
+    longint lane_kills[2];
+    longint pair_cycles;
+    longint kills_before;
+
+    auto_writeback_min = 160;
+    auto_writeback_max = 200;
+    hold_percent = 100;
+    settle();
+
+    // one kill a cycle, credits on bit 1
+    credit_lanes = 2'b10;
+    credit_delay_min = 1;
+    credit_delay_max = 4;
+    for (int i = 0; i < 64; i++) void'(push_quad(i % 8, 16 + i / 8, 0, 4'hF));
+    wait_queue_below(0);
+    tick(12);
+    lane_kills = kills_in_lane;
+    for (int i = 0; i < 64; i++) void'(push_quad(i % 8, 16 + i / 8, 0, 4'(random_range(1, 15)), 0, 1));
+    wait_queue_below(0);
+    tick(20);
+    if (kills_in_lane[0] - lane_kills[0] != 64 || kills_in_lane[1] != lane_kills[1])
+      fail($sformatf("credit pool: %0d kills in lane 0 and %0d in lane 1 from quads one a cycle, expected 64 and 0",
+                     kills_in_lane[0] - lane_kills[0], kills_in_lane[1] - lane_kills[1]));
+    settle();
+
+    // two kills a cycle, credits on bit 0
+    credit_lanes = 2'b01;
+    for (int i = 0; i < 64; i++) void'(push_quad(i % 8, 24 + i / 8, 0, 4'hF));
+    wait_queue_below(0);
+    tick(12);
+    lane_kills = kills_in_lane;
+    for (int i = 0; i < 64; i++) void'(push_quad(i % 8, 24 + i / 8, 0, 4'(random_range(1, 15))));
+    wait_queue_below(0);
+    tick(20);
+    if (kills_in_lane[1] - lane_kills[1] < 8)
+      fail($sformatf("credit pool: only %0d kills in lane 1 from quads two a cycle", kills_in_lane[1] - lane_kills[1]));
+    note($sformatf("credit pool: %0d kills in lane 0 and %0d in lane 1 with credits on bit 0 alone",
+                   kills_in_lane[0] - lane_kills[0], kills_in_lane[1] - lane_kills[1]));
+    settle();
+
+    // both bits in one cycle
+    credit_lanes = 2'b11;
+    pair_cycles = credit_pair_cycles;
+    kills_before = kills_seen;
+    credit_hold = 1;
+    push_kill_pairs(24, 32, 5);
+    while (block_credits > 0 && kills_seen - kills_before < 24) tick();
+    tick(4);
+    credit_hold = 0;
+    settle();
+    if (credit_pair_cycles - pair_cycles < 4)
+      fail($sformatf("credit pool: credits came back on both bits in only %0d cycles", credit_pair_cycles - pair_cycles));
+    credit_delay_min = 1;
+    credit_delay_max = 1;
+
+    // a reset with the pool empty and both bits 1 throughout, then STATUS
+    credit_hold = 1;
+    push_kill_pairs(CREDITS, 40, 3);
+    wait_queue_below(0);
+    while (block_credits > 0 || quad_presented != 0) tick();
+    tick(20);
+    credit_in_reset = 1;
+    request_reset(2);
+    tick(2);
+    credit_in_reset = 0;
+    credit_hold = 0;
+    tick(12);
+    axi_read(12'h00C, CREDITS);
+    wait_axi_idle();
   endtask
 
   // Each slice in turn gets claims of four kills each while the credits are
@@ -2386,7 +2825,9 @@ module fpk_tb;
 
   // Random mix of every kind of traffic and stall. Odd seeds crowd a few
   // locations with 0 to 2 quads per cycle, even seeds spread 2 per cycle and
-  // reset once in mid-traffic.
+  // reset once in mid-traffic. Tiles start at random in either buffer and
+  // either lane, without waiting for the writebacks of the buffer's earlier
+  // tiles, and now and then a tile holds a single quad.
   task automatic run_random();
     int lanes_mode = seed % 2 == 0 ? 1 : 2;
     int location_span = seed % 2 == 0 ? 64 << random_below(2) : 8 << random_below(2);
@@ -2411,8 +2852,9 @@ module fpk_tb;
         int count = lanes_mode == 0 ? 1 : lanes_mode == 1 ? 2 : random_below(3);
         repeat (count) begin
           int spot = random_below(location_span);
-          bit tile = chance(1);
+          bit tile = chance(2);
           bit buffer = 1'(random32());
+          if (tile && chance(25)) void'(push_quad(random_below(8), random_below(128), buffer, some_coverage(), 1));
           void'(push_quad(spot % 8, spot / 8 % 128, buffer, some_coverage(), tile, chance(10)));
         end
       end

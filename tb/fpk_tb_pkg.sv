@@ -63,7 +63,10 @@ package fpk_tb_pkg;
 
   // Sequential model: owner tags for each buffer, location and pixel, and
   // the live pixels of every outstanding quad. A location here is the
-  // tile buffer with the quad's column and row.
+  // tile buffer with the quad's column and row. A tile start removes the
+  // tags of its buffer even while quads of that buffer's earlier tiles are
+  // outstanding. Those quads keep their live pixels until their writebacks,
+  // because no tag names them any more.
   class fpk_reference;
 
     bit        tag_valid [2][1024][4];
