@@ -109,7 +109,7 @@ Found while writing the specification
    * - DR-15
      - ``qin_ready`` is gated by ``rst_n`` itself, which makes a path from the west pin to the north pin in one cycle. The plan set no budget for ``rst_n``, and at 60% of the period (706 ps), 1,176 − 35 − 706 − 530 leaves −95 ps for that path.
      - Minor
-     - ``rst_n`` has an input delay of 353 ps (30%), which leaves 258 ps for a route of at most about 510 um, estimated at 205 ps.
+     - ``rst_n`` has an input delay of 353 ps (30%), which leaves 258 ps for a route of at most about 510 um, estimated at 205 ps. The top's layout on the slice with tile stamps then missed this path by 1.3 ps, because its two hold buffers and the derate on the reference latency take the rest, so the budget is now 330 ps (28%).
      - Sign-off setup in ``func`` on the paths from ``rst_n`` to ``qin_ready`` and ``wb_ready``
    * - DR-16
      - If the phase register is reset like the others, the gate stays closed for the whole reset and the register file is never reset. If it has no reset, the four-state simulation keeps ``reg_clk`` and the AXI outputs unknown.
@@ -126,3 +126,40 @@ Found while writing the specification
      - Minor
      - The channel between the rows takes what is left, about 6.6 um. The column channels keep 12 um.
      - Utilization and outline check on the top's final layout
+
+Second review
+-------------
+
+A second reading of the plan and the requirements worked four more cases
+through it. Each was then run on the design as it stood, as a directed test
+or an assertion, before anything was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-19
+     - Quad A (location L, all four pixels) is still in flight when its tile buffer starts a new tile. B covers pixel 0 of L, and a masked write with one valid bit per word marks the word valid while pixels 1 to 3 still name A. C covers pixel 1, reads A's tag as valid, and the table confirms a kill of A, because A is live.
+     - Serious
+     - Already in the specification before the RTL: the first write to a word after a tile start writes all four pixels and marks the uncovered ones as having no owner, and stage B forwards the same word. The directed test passed on the design as it stood.
+     - ``same_location`` (every slice, buffer and word group), ``fpk_pipeline``, reference model cases
+   * - DR-20
+     - Quad A of tile 0 (location L, pixel 0) is in flight, and tile 2 starts in the same buffer after a short tile 1. Quad B of tile 2 at L waits in the intake queue when A's writeback arrives. The checker masks A's verdict with every younger quad at L ahead of the table, so A loses pixel 0 to a quad of another tile. A front-end rule in the Interface document forbade the sequence, but the plan had no such rule, and it would hold a new tile back until every quad of the buffer's old tile had been written back.
+     - Serious
+     - The rule is dropped. Each slice stamps its quads with the count of tile starts of their buffer, pops a tile start only with claim stages A and B empty, and then marks the buffer's in-flight entries as old. The checker masks only with quads of the same tile. The directed test failed on the design as it stood (``table_full``: verdict pixels 0000 where 0001 was due).
+     - ``table_full`` (the new quad in each place ahead of the table), ``age_wrap``, ``random``, ``fpk_pipeline`` and its ``WRONG_TILE_MASK`` counterexample, reference model cases
+   * - DR-21
+     - ``rst_n`` is low for the two cycles allowed, and the reset reaches the top's units and the slices through pipelines of different depth. If the two resets share no edge, a slice pops its intake queue and returns a credit after ``fpk_quad_dist`` has restored its count, which then holds one credit too many and later overruns the queue.
+     - Serious
+     - Already handled: the slices are first reset one edge after the top's units, so the shortest reset holds both at one common edge, at which the top's registers that take the slices' credits and records are in reset. The Specification now states the rule and why it holds. The directed test passed, and failed with the slice's reset one register deeper.
+     - ``reset`` (ten two-cycle resets at offsets 0 to 9), the intake credit assertion
+   * - DR-22
+     - The plan says that kill-out returns one credit per lane, while ``fpk_kill_merge`` has one counter and the plan gives no count after reset. A front end with an eight-entry buffer per lane would lose the ninth kill sent on lane 0.
+     - Serious
+     - Already settled in the Interface document: one pool of 16 credits for the front end's one 16-entry buffer shared by both lanes, either bit returning a credit of either lane, 16 after reset. The text now says so in as many words. The directed test passed.
+     - ``kill_credits``

@@ -180,18 +180,18 @@ Power
 -----
 
 The block is fed at bump sites on its M9 straps. Its static IR drop, inside
-the slices and the top together, stays within 2% of 0.63 V when the supply
+the slices and the top together, stays within 2% of the nominal 0.7 V when the supply
 is ideal at those sites. The drop in the package and in the parent's grid
 beyond the block is not included. Each macro is assumed to draw 2.0 mW, and
-the block's power for the sustained workload is to be measured from that
-run's activity.
+the block's power for the sustained workload comes from that run's
+activity at the typical corner.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure for the parent
      - Value
-   * - Block power, sustained workload, slow corner
-     - to be measured
+   * - Block power, sustained workload, typical corner
+     - 259.8 mW, each slice 31.76 mW and each macro 2.0 mW (``top-signoff-5``), estimate
    * - Clock insertion delay at the slow and fast corners
-     - to be measured
+     - about 690 to 740 ps and 380 to 420 ps from ``clk`` to the registers of the top and the slices; the slices' pins at 325 ps and 183 ps (``top-route-15``)

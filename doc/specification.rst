@@ -441,9 +441,9 @@ These figures rest on the typical-only macro view and are estimates.
    * - Stage B figure (slow corner, routed slice)
      - Value
    * - Worst setup slack from a macro ``rclk``
-     - to be measured
+     - not measured separately; the slice's worst path at the slow corner runs from the stage B candidate registers through the table's confirm to the kill queue, +27.9 ps (``slice-route-6``)
    * - Logic and wire delay on that path
-     - to be measured
+     - not measured
 
 In-flight table size
 ~~~~~~~~~~~~~~~~~~~~
@@ -469,7 +469,8 @@ therefore cut to 96 entries, which comes nearest the estimate that the
 accepted range allows. At 96 entries the synthesis that the core is sized
 from gave 27,653 cells, 3,562 of them flip-flops, and the synthesis of the
 slice's sign-off run ``slice-signoff-4`` gave 27,649. That run passed at
-51.2% routed utilization. The size is reported in ``CONFIG[7:0]``.
+51.2% routed utilization. The tile stamps and old bits took the slice to
+28,904 cells and 53.1% (``slice-signoff-6``). The size is reported in ``CONFIG[7:0]``.
 
 .. list-table::
    :header-rows: 1
@@ -481,7 +482,7 @@ slice's sign-off run ``slice-signoff-4`` gave 27,649. That run passed at
    * - Standard-cell area, ``INFLIGHT_ENTRIES`` = 128
      - 4,465 um2 (``slice-synth-1``)
    * - Share of ``fpk_inflight`` in that area
-     - to be measured
+     - not measured
    * - ``INFLIGHT_ENTRIES`` chosen
      - 96
 
@@ -681,10 +682,18 @@ five rows are the specification's, and the others are ours.
      - 0
    * - ``rst_n``
      - ``clk``
-     - 353 ps (30% of the period)
+     - 330 ps (28% of the period)
      - 0
    * - ``reg_phase``
      - ``clk``
+     - 706 ps (60% of the period)
+     - 0
+   * - ``scan_in``
+     - ``clk`` in ``func``
+     - 470 ps (40% of the period)
+     - 0
+   * - ``scan_out``, ``scan_en``
+     - ``clk`` in ``func``
      - 706 ps (60% of the period)
      - 0
    * - ``scan_in``, ``scan_out``, ``scan_en``
@@ -697,12 +706,18 @@ Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs load 4 fF.
 The ready inputs leave 671 ps (``vd_ready``) and 1,137 ps (``axi_bready``,
 ``axi_rready``) to reach their load enables. ``rst_n`` gets a short budget
 because the path from the pin through the gating to ``qin_ready`` must fit in
-one cycle with ``qin_ready``'s own 530 ps. That leaves 1,176 − 35 − 353 − 530
-= 258 ps for the path from the west edge to the north edge. The longest such
+one cycle with ``qin_ready``'s own 530 ps. That leaves 1,176 − 35 − 330 − 530
+= 281 ps for the path from the west edge to the north edge. The longest such
 route, from the middle of the west edge to the north-east corner, is about
 510 um, and a repeated wire on M6 or M7 takes about 0.4 ps per um, estimated
 from the kit's wire resistance and capacitance with a repeater every 110 um.
 That is about 205 ps.
+
+Each ``scan_in`` port drives the first flip-flop of a slice chain directly,
+up to 460 um from the west edge, because the chains enter the slices before
+they pass the top's own flip-flops. At 706 ps the chains into the two east
+columns of slices missed setup by up to 41 ps (``top-route-9``), so
+``scan_in`` keeps 470 ps, the least budget of the functional ports.
 
 Slice ports
 ~~~~~~~~~~~
@@ -784,6 +799,8 @@ Slice
 
 Utilization counts standard cells, taps and macros over the core. The first
 row comes from the synthesis at 96 entries that the core is sized from. The
+tile stamps (see Tile starts) later added 1,255 cells and 186 flip-flops
+(28,908 and 3,748 at synthesis), which the same core holds at 53.1% routed. The
 core is 90.72 x 117.99 um (1,680 sites of 0.054 um by 437 rows of 0.27 um),
 and the outline is 1.08 um larger on each side (92.88 x 120.15 um).
 
@@ -810,11 +827,11 @@ reset and scan pins are at the north-west corner.
    * - Slice figure (routed)
      - Value
    * - Utilization
-     - 51.2% (``slice-signoff-4``)
+     - 53.1% (``slice-signoff-6``), 51.2% before the tile stamps (``slice-signoff-4``)
    * - Standard-cell area
-     - 4,539 um2 with taps, the 5,475 um2 of cells, taps and macros less the macros (``slice-signoff-4``)
+     - 4,745 um2 with taps, the 5,681 um2 of cells, taps and macros less the macros (``slice-signoff-6``)
    * - Hold buffers at the macros
-     - to be measured
+     - not counted
 
 Top
 ~~~
@@ -885,11 +902,11 @@ scan are on the west edge, 149 pins on 265.95 um.
    * - Top figure (routed)
      - Value
    * - Outline
-     - 424.71 x 265.95 um, 1.60:1 (``top-route-8``)
+     - 424.71 x 265.95 um, 1.60:1 (``top-route-15``, unchanged since ``top-route-8``)
    * - Widest channel
-     - 12.000 um between slice columns, 6.75 um between the rows (``top-route-8``)
-   * - Utilization of the strip and column
-     - to be measured
+     - 12.000 um between slice columns, 6.75 um between the rows (``top-route-15``)
+   * - Utilization of the core, slices included
+     - 83% (``top-route-15``); the strip and column alone were not measured
 
 Layers
 ------
@@ -918,30 +935,51 @@ each slice's M5 supply pins through via stacks where its M8 straps cross
 them, and its own cells through M5 and M6 straps. The top is fed at bump
 sites on its M9 straps, not over every strap.
 
-The bumps stand in two square arrays with a pitch of 50 um, one for each
-rail. The first VDD bump is 25 um from the die's south-west corner in both
-directions, and the VSS array is offset from the VDD array by half a pitch
-both ways, so that neighbouring bumps are about 35 um apart. Each bump has
-a 16 um pad, which lands on the M9 straps of its own rail beneath it. The
-M8 and M9 straps are 1.6 um wide, in pairs every 10.8 um. For the
-sign-off's drop analysis each bump is a row of feed points 4 um apart along
-every strap of its rail under the pad.
+The bumps stand in two square arrays with a pitch of 40 um, one for each
+rail, each centred on the die: 11 x 7 VDD bumps and 10 x 6 VSS bumps, the
+VSS array offset from the VDD array by half a pitch both ways, so that
+neighbouring bumps are about 28 um apart. Each bump has a 16 um pad, which
+lands on the M9 straps of its own rail beneath it. For the sign-off's drop
+analysis each bump is a row of feed points 4 um apart along every strap of
+its rail under the pad. ``flow/fpk_top/bumps.py`` writes these points from
+the final DEF.
 
-The static drop is limited to 2% of 0.63 V (12.6 mV) per rail, and the two
-levels share it out as 0.5% (3.2 mV) inside a slice and 1.5% (9.5 mV) in the
-top. A cell in a slice sees the drop in the top's grid from the bump to the
-slice's pins plus the drop in the slice's grid from its pins to the cell.
-Each level is analysed alone, the slice with ideal supplies at its pins and
-the top with each slice as a load, so the two results add and their limits
-must add up to 2%. The top gets the larger share because its grid carries
-the current of all eight slices from the bump sites over up to 200 um of M8
-and M9, while a slice's current runs at most half an M8 pitch along M5.
+The M8 and M9 straps are 1.6 um wide, in VDD and VSS pairs. The M9 pairs
+repeat every 5.4 um. The M8 pairs repeat every 5.768 um, 22 pitches to the
+126.9 um between the two rows of slices, so that both rows see the same
+pattern, and each slice's north edge, where its signal pins are, lies
+midway between two pairs. Each of a slice's M5 supply pins then gets a via
+stack from M8 about every 5.8 um, 21 per pin and rail, and the VSS strap
+lies over the south end of every pin. The top's own rows take M6 pairs
+every 11.5 um, in every other gap between the M8 pairs, because the grid
+generator leaves out a stack from M5 to M8 where its M8 strap covers an M6
+strap of the other net.
 
-Each macro is assumed to draw 2.0 mW, which is 3.2 mA at 0.63 V. A slice's
-four macros draw 13 mA, all in the south band, and the 32 macros draw 64 mW
+The drop grows with the length of a slice's 0.12 um M5 pin that the current
+must run along to reach a load, at about 4 ohm per um, and with the
+distance of a slice from the nearest bumps. With pairs every 10.8 um, bump
+arrays at 50 um that began at the die's south-west corner, and one VDD
+strap 3.8 um from the pins' south ends, the top's drop was 2.15% (VDD)
+and 1.91% (VSS) in ``top-signoff-1``. The denser M8 pairs brought it to
+0.81% and 1.01% with 50 um arrays centred on the die, and 40 um arrays to
+0.60% and 0.81%, all with the same slice.
+
+The static drop is limited to 2% of the nominal 0.7 V (14 mV) per rail, and
+the two levels share it out as 0.5% (3.5 mV) inside a slice and 1.5%
+(10.5 mV) in the top. A cell in a slice sees the drop in the top's grid from
+the bump to the slice's pins plus the drop in the slice's grid from its pins
+to the cell. Each level is analysed alone, the slice with ideal supplies at
+its pins and the top with each slice as a load drawing its own sign-off
+run's power, so the two results add and their limits must add up to 2%. The
+top gets the larger share because its grid carries the current of all eight
+slices from the bump sites, while a slice's current runs at most half an M8
+pitch along M5.
+
+Each macro is assumed to draw 2.0 mW, which is 2.9 mA at 0.7 V. A slice's
+four macros draw 11 mA, all in the south band, and the 32 macros draw 64 mW
 in all. The slice's M5 straps cross the macros' M4 supply stripes, and
 together with the top's M8 pitch above them they must carry that current
-within the slice's 3.2 mV.
+within the slice's 3.5 mV.
 
 .. list-table::
    :header-rows: 1
@@ -949,13 +987,13 @@ within the slice's 3.2 mV.
    * - Power figure (workload activity)
      - Value
    * - Slice power, macros included
-     - 31.8 mW, 26.8 mW of it in the four macros (``slice-signoff-4``), estimate
+     - 31.8 mW (``slice-signoff-6``), estimate
    * - Worst static drop in a slice
-     - 2.20 mV, 0.31% (``slice-signoff-4``), estimate
+     - 2.21 mV, 0.32% VDD, and 2.17 mV VSS (``slice-signoff-6``), estimate
    * - Block power
-     - to be measured
+     - 259.8 mW, each slice at 31.76 mW (``top-signoff-5``), estimate
    * - Worst static drop in the top
-     - to be measured
+     - 4.22 mV, 0.60% VDD, and 5.69 mV, 0.81% VSS (``top-signoff-5``), estimate
 
 Figures that include the macros rest on the assumed 2.0 mW and the
 typical-only macro view, and are estimates.
@@ -965,15 +1003,20 @@ Scan
 
 Every flip-flop is a scan flip-flop, and every clock gate takes a test enable
 (see Clocks). A slice has two chains and the top sixteen. Top chain *i* runs
-from ``scan_in[i]`` through a share of the top's flip-flops and through chain
-*i* mod 2 of slice *i* / 2 to ``scan_out[i]``, so all chains are about the
-same length. Chains are stitched by location after the first global
+from ``scan_in[i]`` through chain *i* mod 2 of slice *i* / 2 and then
+through a share of the top's flip-flops to ``scan_out[i]``, so all chains
+are about the same length. The slice's ``scan_in`` pins are wired as the
+RTL wires them, and only the top's own flip-flops are stitched in layout.
+Each share is walked nearest first from the slice's ``scan_out`` pin, and
+the chain ends on a flip-flop near the port that is not behind the
+``reg_clk`` gate. Chains are stitched by location after the first global
 placement. A slice's chains start and end at its north-west corner.
 
-With 3,562 flip-flops per slice (the placed netlist of ``eq-placed-96``), a
-slice chain is about 1,780 long, and a top chain adds about a sixteenth of
-the top's own 2,238 flip-flops (``top-route-8``), about 140. A pattern then
-takes about 1,920 shift cycles, about 19 us at 100 MHz.
+With 3,748 flip-flops per slice (``slice-signoff-6``), a slice chain is
+1,874 long, and a top chain adds a sixteenth of the top's own 2,238
+flip-flops, 139 or 140. A pattern then takes about 2,014 shift cycles,
+about 20 us at 100 MHz. The figures below come from ``make own-checks`` on
+the layouts of ``slice-signoff-6`` and ``top-route-15``.
 
 .. list-table::
    :header-rows: 1
@@ -981,9 +1024,9 @@ takes about 1,920 shift cycles, about 19 us at 100 MHz.
    * - Scan figure
      - Value
    * - Longest slice chain
-     - to be measured
+     - 1,874 flip-flops (both chains)
    * - Longest top chain
-     - to be measured
+     - 2,014 flip-flops (14 chains, the other two 2,013)
 
 Model checking
 --------------
@@ -1037,6 +1080,15 @@ as DR-20 describes.
      - under 1 s
      - counterexample after 2 edges
 
+RTL freeze
+----------
+
+The RTL was frozen at commit 10b1990, the change that added the tile stamps
+after the second design review. Both levels were laid out and signed off
+from that RTL. A later change to ``rtl/`` needs a reason from a report, a
+review or a failing test, which its commit message gives, and a finding in
+the Design review document when it changes the architecture.
+
 Verification
 ------------
 
@@ -1051,25 +1103,25 @@ written from the Interface document. Each run is selected by ``+test=NAME``.
    * - ``workload``
      - 2 quads per cycle spread evenly over the slices, with overdraw and writebacks
    * - ``same_location``
-     - One location in consecutive cycles, L-M-L, both lanes to one location, one location in every cycle
+     - One location in consecutive cycles, L-M-L, both lanes to one location, one location in every cycle, and partial first writes after a tile start while the old owner is in flight (DR-19)
    * - ``age_wrap``
-     - Locations revisited after more than 1,024 and 2,048 ages, tile starts and tile buffer reuse
+     - Locations revisited after more than 1,024 and 2,048 ages, tile starts and tile buffer reuse without waiting for writebacks, and a tile start that leaves the other buffer alone
    * - ``ready_stalls``
      - Random stalls on ``vd_ready``, ``axi_bready`` and ``axi_rready``
    * - ``table_full``
-     - One slice's table full, with writebacks of quads still waiting to be claimed
+     - One slice's table full, with writebacks of quads still waiting to be claimed, and a new tile's quad waiting in each place ahead of the table while the old tile's quad at its location is written back (DR-20)
    * - ``uneven_kills``
      - Kill counts such as 3, 0, 0, 0, and both lanes to one slice
    * - ``kill_vs_verdict``
      - A writeback accepted while a kill of the same quad is in the claim pipeline
    * - ``reset``
-     - Reset in mid-traffic, and an access on every port in the first cycle after it ends
+     - Reset in mid-traffic, an access on every port in the first cycle after it ends, and ten resets of exactly two cycles at offsets 0 to 9 while an intake queue is full and popping (DR-21)
    * - ``kill_credits``
-     - Kill credits run out, and a reset with kills outstanding
+     - Kill credits run out, a reset with kills outstanding, and credits for lane 0's kills returned on bit 1 only and the reverse, into one pool of 16 (DR-22)
    * - ``registers``
      - Every register, write and read in either order, address and data in different cycles, undefined addresses
    * - ``random``
-     - Random traffic with every stall
+     - Random traffic with every stall, and tile starts in either buffer and lane that do not wait for writebacks
 
 The workload run prints three lines that the specification's limits read.
 

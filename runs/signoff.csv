@@ -14,3 +14,18 @@ fpk_slice,setup_slack_ns,0.039699
 fpk_slice,synth_cells,28904
 fpk_slice,timed_endpoints,20326
 fpk_slice,wire_length_um,266506
+fpk_top,bench_kill_latency_max,7
+fpk_top,bench_sustained_quads_per_cycle,2
+fpk_top,bench_verdict_latency_max,4
+fpk_top,cell_area_um2,2651.81
+fpk_top,core_area_um2,111464
+fpk_top,die_area_um2,112952
+fpk_top,excepted_endpoints,0
+fpk_top,exceptions,3
+fpk_top,hold_slack_ns,0.011127
+fpk_top,period_ns,1.176
+fpk_top,power_mw,259.796
+fpk_top,setup_slack_ns,0.048616
+fpk_top,synth_cells,11773
+fpk_top,timed_endpoints,13036
+fpk_top,wire_length_um,253836
