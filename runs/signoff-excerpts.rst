@@ -1,0 +1,108 @@
+Sign-off report excerpts
+========================
+
+The lines below are copied from the sign-off command's output. Only the
+verdict line of each check is kept, with the notes that say what a check
+left out or estimated.
+
+``fpk_slice``, ``slice-signoff-6``
+----------------------------------
+
+Run on the layout of ``slice-route-6`` (RTL 10b1990) with ``--record``::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 44 s
+  PASS  size         2 of 2 items passed, 47 s
+  PASS  structure    6 of 6 items passed, 52 s
+  PASS  grid         7 of 7 items passed, 61 s
+  PASS  design       14 of 14 items passed, 73 s
+  PASS  lvs          7 of 7 items passed, 202 s
+  PASS  crossings    4 of 4 items passed, 245 s
+  PASS  macros       7 of 7 items passed, 422 s
+  PASS  electrical   13 of 13 items passed, 565 s
+  PASS  parasitics   3 of 3 items passed, 567 s
+  PASS  corners      11 of 11 items passed, 567 s
+  PASS  slack        36 of 36 items passed, 567 s
+  PASS  equiv        6 of 6 items passed, 593 s
+  PASS  routing      6 of 6 items passed, 630 s
+  PASS  bench        15 of 15 items passed, 1011 s
+  PASS  coverage     3 of 3 items passed, 1015 s
+  PASS  rtl          7 of 7 items passed, 1070 s
+  PASS  exceptions   3 of 3 items passed, 1118 s
+  PASS  clocks       10 of 10 items passed, 1118 s
+  PASS  constrained  19 of 19 items passed, 1118 s
+  PASS  sdc          20 of 20 items passed, 1118 s
+  PASS  drc          3 of 3 items passed, 1278 s
+  PASS  gatesim      24 of 24 items passed, 1284 s
+  PASS  power        3 of 3 items passed, 1350 s
+  PASS  ir           2 of 2 items passed, 1418 s
+  PASS  mutants      2 of 2 items passed, 1480 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  N/A   goals        no [[goal]] has a bound
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  figures: bench_sustained_quads_per_cycle=2 bench_kill_latency_max=7 bench_verdict_latency_max=4 synth_cells=28904 die_area_um2=11160 core_area_um2=10704 cell_area_um2=4702.9 wire_length_um=2.6651e+05 power_mw=31.756 period_ns=1.176 setup_slack_ns=0.039699 hold_slack_ns=0.016849 timed_endpoints=20326 exceptions=3 excepted_endpoints=0
+  SIGNOFF PASS fpk_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Notes of that run on what was left out or estimated::
+
+  note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+  note: paths that touch fakeregfile_64x64 are estimates: the timing views are typical only
+  note: the deck ran on 36 of the die's 130 windows; --seed draws others
+  note: the power of fakeregfile_64x64 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+
+``fpk_top``, ``top-signoff-5``
+-------------------------------
+
+Run on the layout of ``top-route-15`` (RTL 10b1990) with every mode and
+corner, after ``slice-signoff-6``::
+
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  size         2 of 2 items passed, 29 s
+  PASS  structure    7 of 7 items passed, 33 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  design       14 of 14 items passed, 63 s
+  PASS  placement    4 of 4 items passed, 70 s
+  PASS  equiv        6 of 6 items passed, 116 s
+  PASS  crossings    4 of 4 items passed, 131 s
+  PASS  parasitics   3 of 3 items passed, 368 s
+  PASS  electrical   13 of 13 items passed, 371 s
+  PASS  slack        36 of 36 items passed, 373 s
+  PASS  corners      11 of 11 items passed, 376 s
+  PASS  grid         7 of 7 items passed, 430 s
+  PASS  rtl          6 of 6 items passed, 744 s
+  PASS  coverage     3 of 3 items passed, 744 s
+  PASS  routing      6 of 6 items passed, 947 s
+  PASS  macros       7 of 7 items passed, 1084 s
+  PASS  bench        15 of 15 items passed, 1111 s
+  PASS  gatesim      24 of 24 items passed, 1126 s
+  PASS  power        3 of 3 items passed, 1174 s
+  PASS  exceptions   3 of 3 items passed, 1464 s
+  PASS  clocks       13 of 13 items passed, 1464 s
+  PASS  constrained  19 of 19 items passed, 1465 s
+  PASS  sdc          20 of 20 items passed, 1466 s
+  PASS  lvs          7 of 7 items passed, 1586 s
+  PASS  ir           2 of 2 items passed, 1915 s
+  PASS  mutants      2 of 2 items passed, 2566 s
+  FAIL  drc          3 of 5 items passed, 4688 s
+          fail rule/M6.W.2: 2507 of 'Max. vertical width of M6 : 640nm' at (168.26, 255.47) in fpk_top, (174.02, 255.47) in fpk_top, (168.84, 258.07) in fpk_top and 2504 more; stock blocks have none
+          fail rule/V7.M7.EN.1: 67 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' at (18.50, 128.00) in fpk_top, (239.24, 128.00) in fpk_top, (244.73, 128.00) in fpk_top and 64 more; stock blocks have none
+          note: the deck ran on 233 of the die's 1161 windows; --seed draws others
+          note: 184305 markers lie in 14 rules that stock blocks break too, and are not judged
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        3 of 3 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF FAIL fpk_top (not signed off): 29 passed; failed: drc; not applicable: frozen, antenna, rebuilt, faults
+
+Notes of that run on what was left out or estimated::
+
+  note: timed by the project's Liberty views as given, not flat: fpk_slice
+  note: each fpk_slice counts with the 31.76 mW of its own run
+  note: the deck ran on 233 of the die's 1161 windows; --seed draws others
+
