@@ -109,8 +109,52 @@ passes 29 checks and fails DRC (excerpt in ``runs/signoff-excerpts.rst``):
 
 Both DRC rules come from the power grid's stacks from M5 up to the M8
 straps. Each stack has 20 rows of cuts under a 1.6 um strap, and its M6 pad
-is then 1.57 um tall, against a maximum of 0.64 um for M6. At y = 127.8 um,
-where the back row's slice pins end under an M8 strap next to the top's own
-M5 straps, the grid generator joins two stacks with M7 fill shapes 32 nm
-wide, which leave their V7 cuts no enclosure on either side. The earlier
-top layouts had the same stacks, but their DRC deck never finished.
+is then 1.57 um tall, against a maximum of 0.64 um for M6. Where an M8
+strap covers only part of a slice's M5 pin (1.398 um of the 1.6, at
+y = 128.0 um), the grid generator gives the V7 array 18 rows and the V6
+array below it 17, and the last V7 cut has no M7 around it: all 67 markers
+of the second rule sit at y = 127.98 to 128.02 um, one per such stack. The
+earlier top layouts had the same stacks, but their DRC deck never
+finished.
+
+A fix that was tried and not taken
+----------------------------------
+
+Limiting each stack from M5 to M8 to 7 rows of cuts
+(``add_pdn_connect ... -max_rows 7`` for the top's own straps and for the
+slices' pins) makes the M6 pads 0.53 um tall and gives the V6 and V7 arrays
+the same rows, so that every V7 cut sits inside the M7 pad below it. The
+top was laid out again with that grid in a copy of the project
+(``top-route-16``) and signed off in two partial runs (``top-signoff-6``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``top-route-15``
+     - ``top-route-16`` (7 rows)
+   * - Static drop VDD / VSS
+     - 0.60% / 0.81%
+     - 0.85% / 1.00%
+   * - Setup / hold, flow's timing on the slice views
+     - +16.8 / +11.8 ps
+     - +14.9 / +4.8 ps
+   * - Setup / hold, flat timing
+     - +17.4 / +5.9 ps
+     - -7.6 / -1.0 ps
+   * - slack, lvs, equiv, rtl, gatesim, power, levels (sign-off)
+     - pass
+     - pass
+   * - drc (sign-off)
+     - 2,574 markers in two rules
+     - @@FIX_DRC@@
+
+Flat timing missed on the new layout: setup at the slow corner on the
+paths from the kill merge's queues to ``scan_out[13]`` and ``scan_out[15]``
+in the functional mode (-7.6 and -4.2 ps), and hold at the fast corner on
+``rst_n`` to ``qin_ready`` (-1.0 ps). These are port paths, timed from the
+reference register's clock arrival, which flat timing places a few
+picoseconds from where the slice views put it. The layout was therefore
+not taken, and the grid of ``top-route-15`` stands, with its DRC open.
+The next pass takes the 7-row stacks together with margin on those port
+paths.
