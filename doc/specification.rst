@@ -962,7 +962,10 @@ arrays at 50 um that began at the die's south-west corner, and one VDD
 strap 3.8 um from the pins' south ends, the top's drop was 2.15% (VDD)
 and 1.91% (VSS) in ``top-signoff-1``. The denser M8 pairs brought it to
 0.81% and 1.01% with 50 um arrays centred on the die, and 40 um arrays to
-0.60% and 0.81%, all with the same slice.
+0.60% and 0.81%, all with the same slice. Each stack from M5 to M8 now has
+at most 7 rows of cuts, because a taller stack's M6 pad breaks M6's
+maximum width of 0.64 um, and the drop with the new slice is 0.85% and
+1.00% (``top-signoff-6``).
 
 The static drop is limited to 2% of the nominal 0.7 V (14 mV) per rail, and
 the two levels share it out as 0.5% (3.5 mV) inside a slice and 1.5%
@@ -993,7 +996,7 @@ within the slice's 3.5 mV.
    * - Block power
      - 259.8 mW, each slice at 31.76 mW (``top-signoff-5``), estimate
    * - Worst static drop in the top
-     - 4.22 mV, 0.60% VDD, and 5.69 mV, 0.81% VSS (``top-signoff-5``), estimate
+     - 5.94 mV, 0.85% VDD, and 7.03 mV, 1.00% VSS (``top-signoff-6``), estimate
 
 Figures that include the macros rest on the assumed 2.0 mW and the
 typical-only macro view, and are estimates.

@@ -117,44 +117,62 @@ of the second rule sit at y = 127.98 to 128.02 um, one per such stack. The
 earlier top layouts had the same stacks, but their DRC deck never
 finished.
 
-A fix that was tried and not taken
-----------------------------------
+The grid fix: stacks of at most 7 rows
+--------------------------------------
 
 Limiting each stack from M5 to M8 to 7 rows of cuts
 (``add_pdn_connect ... -max_rows 7`` for the top's own straps and for the
 slices' pins) makes the M6 pads 0.53 um tall and gives the V6 and V7 arrays
 the same rows, so that every V7 cut sits inside the M7 pad below it. The
-top was laid out again with that grid in a copy of the project
-(``top-route-16``) and signed off in two partial runs (``top-signoff-6``):
+top was laid out again with that grid in a copy of the project at this
+flow (``top-route-16``) and checked in two partial sign-off runs
+(``top-signoff-6``), which between them ran every check that reads the
+layout. The checks that read only the RTL and the bench (bench, coverage,
+mutants) stand from ``top-signoff-5``.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - ``top-route-15``
-     - ``top-route-16`` (7 rows)
+     - ``top-route-15``, ``top-signoff-5``
+     - ``top-route-16``, ``top-signoff-6``
+   * - drc (sign-off, 233 of 1,161 windows)
+     - 2,507 M6.W.2 and 67 V7.M7.EN.1 markers
+     - pass, no marker outside the rules that stock blocks break
    * - Static drop VDD / VSS
      - 0.60% / 0.81%
-     - 0.85% / 1.00%
+     - 0.85% (5.94 mV) / 1.00% (7.03 mV)
+   * - Setup / hold (sign-off slack)
+     - +48.6 / +11.1 ps
+     - +55.8 / +10.7 ps
    * - Setup / hold, flow's timing on the slice views
      - +16.8 / +11.8 ps
      - +14.9 / +4.8 ps
-   * - Setup / hold, flat timing
+   * - Setup / hold, flat timing (own script)
      - +17.4 / +5.9 ps
      - -7.6 / -1.0 ps
-   * - slack, lvs, equiv, rtl, gatesim, power, levels (sign-off)
+   * - lvs, equiv, rtl, gatesim, power, levels, routing, sdc and the rest
      - pass
      - pass
-   * - drc (sign-off)
-     - 2,574 markers in two rules
-     - @@FIX_DRC@@
 
-Flat timing missed on the new layout: setup at the slow corner on the
+The copy of the project still held the pending rows of the earlier top
+(equiv, rtl, gatesim and ir), so those four checks report FAIL in
+``top-signoff-6`` with the line "nothing fails under the pending row:
+remove the row"; every item of their own passed. The goals check of the
+partial run had no bench figures to read and reports ERROR. Neither run is
+a whole run, so the top is not signed off.
+
+Flat timing misses on ``top-route-16``: setup at the slow corner on the
 paths from the kill merge's queues to ``scan_out[13]`` and ``scan_out[15]``
-in the functional mode (-7.6 and -4.2 ps), and hold at the fast corner on
-``rst_n`` to ``qin_ready`` (-1.0 ps). These are port paths, timed from the
-reference register's clock arrival, which flat timing places a few
-picoseconds from where the slice views put it. The layout was therefore
-not taken, and the grid of ``top-route-15`` stands, with its DRC open.
-The next pass takes the 7-row stacks together with margin on those port
-paths.
+in the functional mode (-7.6 and -4.2 ps, TNS -11.9 ps), and hold at the
+fast corner on ``rst_n`` to ``qin_ready`` (-1.0 ps). These are port paths,
+timed from the reference register's clock arrival, which flat timing
+places a few picoseconds from where the slice views put it; the sign-off's
+own timing, on the views, passes them. They are the open items of the top.
+The next layout takes them with margin (the scan outputs' functional
+budget, and the hold buffers of the reset path sized against flat timing).
+
+On ``top-route-16`` the own scan shift check passed through all 16 chains,
+and the floorplan and scan target check and the SLVT share (0%) passed
+again. The four-state reset check and the withdrawn-shape check read only
+the RTL and the netlists of synthesis, which did not change.

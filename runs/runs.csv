@@ -46,5 +46,5 @@ slice-signoff-6,fpk_slice,sign-off (recorded),39.7,0.0,16.8,,0,5681
 top-route-15a,fpk_top,detailed route,-1.3,-1.3,2.0,,0,
 top-route-15,fpk_top,detailed route,16.8,0.0,11.8,,0,92006
 top-signoff-5,fpk_top,sign-off (whole; fails drc),48.6,0.0,11.1,,2574,92006
-top-route-16,fpk_top,detailed route (7-row stacks; not taken),14.9,0.0,4.8,,0,
-top-signoff-6,fpk_top,sign-off (partial on top-route-16),,,,,,
+top-route-16,fpk_top,detailed route (7-row stacks),14.9,0.0,4.8,,0,
+top-signoff-6,fpk_top,sign-off (two partial runs on top-route-16),55.8,0.0,10.7,,0,

@@ -106,3 +106,49 @@ Notes of that run on what was left out or estimated::
   note: each fpk_slice counts with the 31.76 mW of its own run
   note: the deck ran on 233 of the die's 1161 windows; --seed draws others
 
+
+``fpk_top``, ``top-signoff-6``
+-------------------------------
+
+Two partial runs on the layout of ``top-route-16`` (stacks of at most 7
+rows), in a copy of the project that still held the earlier pending rows
+of equiv, rtl, gatesim and ir, which is why those four report FAIL with
+every item of their own passed. First ``--only drc,ir,slack,lvs``::
+
+  PASS  slack        36 of 36 items passed, 566 s
+  PASS  lvs          7 of 7 items passed, 1092 s
+  FAIL  ir           2 of 4 items passed, 1293 s
+          fail pending/drop/VDD: nothing fails under the pending row fpk_top:ir:drop/VDD: remove the row
+          fail pending/drop/VSS: nothing fails under the pending row fpk_top:ir:drop/VSS: remove the row
+  PASS  drc          3 of 3 items passed, 3526 s
+          note: the deck ran on 233 of the die's 1161 windows; --seed draws others
+  SIGNOFF FAIL fpk_top (not signed off): 3 passed; failed: ir; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, corners, parasitics, clocks, electrical, sdc, constrained, exceptions, rebuilt, lev
+
+Then every other check that reads the layout::
+
+  PASS  size         2 of 2 items passed, 40 s
+  PASS  structure    7 of 7 items passed, 44 s
+  PASS  design       14 of 14 items passed, 82 s
+  PASS  placement    4 of 4 items passed, 349 s
+  FAIL  equiv        6 of 7 items passed, 598 s
+          fail pending/macros: nothing fails under the pending row fpk_top:equiv:macros: remove the row
+  PASS  crossings    4 of 4 items passed, 643 s
+  PASS  grid         7 of 7 items passed, 740 s
+  FAIL  rtl          6 of 7 items passed, 748 s
+          fail pending/macros: nothing fails under the pending row fpk_top:rtl:macros: remove the row
+  PASS  macros       7 of 7 items passed, 755 s
+  PASS  power        3 of 3 items passed, 789 s
+  PASS  routing      6 of 6 items passed, 800 s
+  FAIL  gatesim      24 of 25 items passed, 879 s
+          fail pending/*: nothing fails under the pending row fpk_top:gatesim: remove the row
+  PASS  electrical   13 of 13 items passed, 897 s
+  PASS  parasitics   3 of 3 items passed, 899 s
+  PASS  corners      11 of 11 items passed, 899 s
+  PASS  exceptions   3 of 3 items passed, 1854 s
+  PASS  constrained  19 of 19 items passed, 1854 s
+  PASS  clocks       13 of 13 items passed, 1854 s
+  PASS  sdc          20 of 20 items passed, 1855 s
+  PASS  levels       1 of 1 items passed, 0 s
+  ERROR goals        0 of 3 items passed, 0 s
+  PASS  record       10 of 10 items passed, 0 s
+  SIGNOFF FAIL fpk_top (not signed off): 18 passed; failed: gatesim, equiv, rtl, goals; not run: lock, bench, coverage, mutants, frozen, antenna, ir, drc, lvs, slack, rebuilt, faults

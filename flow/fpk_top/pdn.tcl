@@ -126,11 +126,15 @@ add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -p
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch 5.4 -offset 2.0 -extend_to_boundary
 
 # The via arrays above M6 are spaced by hand, because the default arrays
-# put the cuts closer than the rules allow.
+# put the cuts closer than the rules allow. A stack from M5 to M8 takes at
+# most 7 rows of cuts: under a 1.6 um strap it had 20, whose M6 pad was
+# 1.57 um tall against M6's maximum width of 0.64 um, and where a strap
+# only partly covered a pin the V7 array got one row more than the V6
+# array below it, which left the last V7 cut without M7 around it.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.16 0.16}
 
 # Slices
@@ -139,4 +143,4 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.16 0.16}
 # M6 straps through V5 where they cross.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells fpk_slice -halo {0 0 0 0}
 add_pdn_connect -grid slices -layers {M5 M6}
-add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 7
