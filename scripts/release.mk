@@ -192,5 +192,10 @@ views: final-slice views-slice final-top views-top $(VIEW_NETLISTS) $(filter %.c
 # Both levels from the committed files to GDS, then the sign-off command on
 # each level in both modes, flat timing and the project's own checks. Every
 # step runs even when an earlier one failed, and the last line counts them.
+# The sign-off's figures are compared with the committed runs/signoff.csv;
+# RECORD=1 renews that file instead, and RELEASE=1 applies the release bars.
+RECORD ?= 0
+RELEASE ?= 0
+
 signoff:
-	THREADS=$(THREADS) bash scripts/signoff.sh
+	THREADS=$(THREADS) RECORD=$(RECORD) RELEASE=$(RELEASE) bash scripts/signoff.sh

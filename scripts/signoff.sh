@@ -2,12 +2,32 @@
 # Whole sign-off of both levels from the committed files. Each step runs even
 # when an earlier one failed, so that one run shows every miss; the last line
 # counts them. The slice is signed off before the top, whose level check
-# reads the slice's verdict. Both runs record their figures in
-# runs/signoff.csv, which is committed from the run that signs off.
+# reads the slice's verdict from the slice's run of this sign-off.
+#
+# By default both levels' figures are compared with the committed
+# runs/signoff.csv (the sign-off's record check), so that a moved figure
+# fails the run. RECORD=1 writes them to that file instead, to be committed
+# with the cause of the change. RELEASE=1 applies the release bars at both
+# levels.
 set -u
 cd "$(dirname "$0")/.."
 
 threads="${THREADS:-8}"
+record="${RECORD:-0}"
+release="${RELEASE:-0}"
+flags=()
+case "${record}" in
+  0) ;;
+  1) flags+=(--record) ;;
+  *) echo "signoff: RECORD must be 0 or 1, not '${record}'"; exit 2 ;;
+esac
+case "${release}" in
+  0) ;;
+  1) flags+=(--release) ;;
+  *) echo "signoff: RELEASE must be 0 or 1, not '${release}'"; exit 2 ;;
+esac
+echo "signoff: commit $(git rev-parse HEAD 2>/dev/null || echo unknown), THREADS=${threads}, RECORD=${record}, RELEASE=${release}"
+run_start=$SECONDS
 passed=0
 failed=0
 failures=()
@@ -48,11 +68,13 @@ if ! python3 -c 'import pytest' 2>/dev/null; then
 fi
 
 step "slice layout and views" make THREADS="${threads}" final-slice views-slice
+# The slice's synthesized and placed netlists against the RTL, by equivalence
+step "slice equivalence with the RTL" make THREADS="${threads}" equiv-slice equiv-slice-placed
 step "top layout and routed timing" make THREADS="${threads}" final-top timing-route-top
 step "hand-off views" make THREADS="${threads}" views
 step "withdrawn shape, every stage and view" make THREADS="${threads}" check-withdrawn-release
 step "signoff fpk_slice" verdict build/signoff/fpk_slice.log \
-  signoff run signoff/fpk_slice.toml -j "${threads}" --record
+  signoff run signoff/fpk_slice.toml -j "${threads}" "${flags[@]}"
 # The top's drop analysis loads each slice with the power of the slice's own
 # run, and reads 0 mW without a word when that run is missing or partial.
 slice_power() {
@@ -64,7 +86,7 @@ sys.exit(0 if power > 0 else 1)'
 }
 step "slice power for the top" slice_power
 step "signoff fpk_top" verdict build/signoff/fpk_top.log \
-  signoff run signoff/fpk_top.toml -j "${threads}" --record
+  signoff run signoff/fpk_top.toml -j "${threads}" "${flags[@]}"
 step "workload figures on RTL and netlists" make workload-figures
 step "flat timing" make THREADS="${threads}" flat-timing
 step "own checks" make THREADS="${threads}" own-checks
@@ -72,5 +94,5 @@ step "own checks" make THREADS="${threads}" own-checks
 for name in "${failures[@]}"; do
   echo "failed: ${name}"
 done
-echo "signoff: ${passed} passed, ${failed} failed"
+echo "signoff: ${passed} passed, ${failed} failed in $(((SECONDS - run_start) / 60)) min"
 test "${failed}" -eq 0
