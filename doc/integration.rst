@@ -13,7 +13,8 @@ views are listed in the Release notes.
 
 Figures measured on the layout name the run that made them. The release
 layouts are ``slice-route-7`` and ``top-route-17``, and their sign-off runs
-are ``slice-signoff-8`` and ``top-signoff-8``. Runs are recorded in
+are ``slice-signoff-9`` and ``top-signoff-9``, the release run's, with the
+release bars. Runs are recorded in
 ``runs/``.
 
 Outline and pins
@@ -108,12 +109,12 @@ figures are sign-off's mean arrival at the top's own registers.
      - 578.8 ps
      - 423.5 ps (sign-off's mean arrival)
      - 331.5 ps
-     - ``top-route-17``, typical from ``top-signoff-8``
+     - ``top-route-17``, typical from ``top-signoff-9``
    * - Mean insertion delay of ``reg_clk`` at its 122 registers
      - 572.4 ps
      - 416.8 ps (sign-off's mean arrival)
      - 324.9 ps
-     - ``top-route-17``, typical from ``top-signoff-8``
+     - ``top-route-17``, typical from ``top-signoff-9``
    * - Spread of the top's ``clk`` registers, flat session
      - 565.9 to 585.3 ps (19.5 ps)
      - not measured
@@ -144,7 +145,7 @@ The slices' registers have the same mean as the top's to within 1 ps (578.5
 against 578.8 ps at the slow corner), so the whole block can be taken as one
 insertion delay, with about twice the spread of either level alone.
 Sign-off's own mean arrival at the top's registers on the same layout is
-578.2 ps slow and 333.1 ps fast (``top-signoff-8``), within 2 ps of the
+578.2 ps slow and 333.1 ps fast (``top-signoff-9``), within 2 ps of the
 figures above.
 
 Register port and ``reg_phase``
@@ -379,7 +380,7 @@ floating. ``test_mode`` holds every clock gate open, so ``reg_clk`` equals
 inverted output to the next one's scan input, so a chain can invert, and the
 pattern generator must take that from the netlist. Our scan shift
 simulation passed through all 16 chains of the routed netlist of
-``top-route-17``, in ``make own-checks`` on the release run's build.
+``top-route-17``, in the own checks of the release run.
 
 Power
 -----
@@ -435,11 +436,11 @@ nothing for them.
    * - ``fpk_slice``, from its M5 supply pins to its cells
      - 0.5% (3.5 mV)
      - 0.31% (2.14 mV) and 0.31% (2.20 mV)
-     - ``slice-signoff-8``
+     - ``slice-signoff-9``
    * - ``fpk_top``, from the bump sites to the slices' pins and its own cells
      - 1.5% (10.5 mV)
      - 0.85% (5.93 mV) and 1.00% (7.02 mV)
-     - ``top-signoff-8``
+     - ``top-signoff-9``
 
 The two worst cases added together give 1.15% (8.07 mV) on VDD and 1.32%
 (9.22 mV) on VSS, which is the most that a cell in a slice can see below the
@@ -453,16 +454,16 @@ bump sites.
      - Run
    * - One block
      - 259.4 mW
-     - ``top-signoff-8``
+     - ``top-signoff-9``
    * - Of it, each slice with its four macros
      - 31.72 mW
-     - ``slice-signoff-8``
+     - ``slice-signoff-9``
    * - Of each slice, its four macros
      - 26.83 mW, the power of their typical Liberty view (about 4.7 mW each) and the assumed 2.0 mW each
-     - ``slice-signoff-8``, and Specification, Targets for the 2.0 mW
+     - ``slice-signoff-9``, and Specification, Targets for the 2.0 mW
    * - Twelve blocks
      - about 3.1 W
-     - from ``top-signoff-8``
+     - from ``top-signoff-9``
 
 The power figures take the activity of the testbench's workload run and are
 estimates, because the macros' power rests on a typical-only view and an
@@ -482,13 +483,15 @@ full sign-off would use. The parent should treat them as estimates.
    * - ``fakeregfile_64x64`` has a typical Liberty view only
      - Every path that starts or ends at a macro is timed with the typical view derated by the kit's own slow-to-typical ratio (1.51 late and 0.70 early, with the 5% OCV), so its slack is an estimate. No arc of the block's Liberty views passes through a macro, because every port has a register close to it. The macros' power is that of the typical view with 2.0 mW each added.
    * - DRC runs on sampled windows
-     - The sign-off deck ran on 36 of the slice's 130 windows (``slice-signoff-8``) and on 233 of the top's 1,161 (``top-signoff-8``). Further draws on the same layouts checked every window of the slice at least once in 14 draws, all of which passed, while two more draws on the top had not finished, so the top's DRC rests on the 233 windows of the release run (record DRC on sampled windows). Markers of the rules that stock blocks of the kit also break are not judged.
+     - The sign-off deck ran on 36 of the slice's 130 windows (``slice-signoff-9``) and on 233 of the top's 1,161 (``top-signoff-9``). Further draws on the same layouts checked every window of the slice at least once in 14 draws, all of which passed, while two more draws on the top had not finished, so the top's DRC rests on the 233 windows of the release run (record DRC on sampled windows). Markers of the rules that stock blocks of the kit also break are not judged.
    * - LVS extracts no devices
      - The kit has no LVS deck. The GDS's metal and vias were traced to the cells' pins and compared with the netlist, but no transistor was extracted.
    * - The kit has no antenna rules
      - The antenna check does not apply, so the block has not been checked for antenna violations.
    * - The macros have no layout
      - The kit has no GDS of ``fakeregfile_64x64``, so its 32 instances are empty cells under the LEF's name in the block's GDS.
+   * - One compare point of the slice's RTL check rests on simulation
+     - The sign-off's ``rtl`` check of the slice notes that one of its 11,867 compare points, the register ``u_claim.stage_a_word_valid``, rests on 20,000 random cycles, not on a proof. In the release run the project's equivalence proofs of the slice's synthesized and placed netlists with the RTL (every output and macro input pin from reset) and the sign-off's ``equiv`` check of the synthesized against the routed netlist ran in full and passed.
    * - The top is timed on the slices' Liberty views
      - Sign-off's timing of the top takes each slice as its Liberty model. The project's own flat timing of both netlists with their parasitics checks the crossings between the levels, and passes in both modes at both corners on ``top-route-17`` (+12.4 ps setup, +14.3 ps hold, release run).
 

@@ -4,10 +4,11 @@ Release notes
 Release 1.0 of Shyok-FPK is the block rebanked onto the new memory release.
 ``fpk_top`` holds eight copies of the hardened ``fpk_slice``, and every slice
 now keeps its owner tags in four ``fakeregfile_64x64`` macros instead of two
-128x64 macros. The release is built from commit 76f7324, whose RTL is that
-of the RTL freeze (Specification, RTL freeze). Its layouts are
-``slice-route-7`` and ``top-route-17``, which the release run, ``make
-signoff`` from a clean checkout of that commit, rebuilt byte for byte.
+128x64 macros. The release is commit 9817cc1, whose RTL is that of the RTL
+freeze (Specification, RTL freeze). Its layouts are ``slice-route-7`` and
+``top-route-17``, which the release run, ``make signoff RELEASE=1`` from a
+clean checkout of that commit with ``build/`` empty, rebuilt byte for byte.
+That run passed every step in 116 minutes on 8 threads.
 
 Memory change
 -------------
@@ -91,8 +92,8 @@ Results
 -------
 
 Each figure names the run that made it. Runs are recorded in ``runs/``. The
-release run signs off the slice as ``slice-signoff-8`` and the top as
-``top-signoff-8``.
+release run signs off the slice as ``slice-signoff-9`` and the top as
+``top-signoff-9``, both with the release bars.
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +104,7 @@ release run signs off the slice as ``slice-signoff-8`` and the top as
      - Run
    * - Withdrawn shape in a netlist or DEF
      - none at any level
-     - none in the 131 files read: the netlists and DEF of every stage from synthesis to the final layout, the GDS, and every view of both levels, hand-off views included
+     - none in the 178 files read: the netlists and DEF of every stage from synthesis to the final layout, the equivalence netlists, the GDS, and every view of both levels, hand-off views included
      - withdrawn-shape step of the release run, on ``slice-route-7`` and ``top-route-17``
    * - RTL that names the withdrawn shape
      - fails synthesis
@@ -142,8 +143,8 @@ slice's netlists run as ``u_slice0`` inside the top's testbench.
      - 4
    * - Run
      -
-     - bench of ``slice-signoff-8`` and ``top-signoff-8``
-     - gate-level runs of ``slice-signoff-8`` and ``top-signoff-8``, four at each level
+     - bench of ``slice-signoff-9`` and ``top-signoff-9``
+     - gate-level runs of ``slice-signoff-9`` and ``top-signoff-9``, four at each level
      - the same, on ``slice-route-7`` and ``top-route-17``
 
 The activity run for power gave the same three figures at both levels.
@@ -151,48 +152,47 @@ The activity run for power gave the same three figures at both levels.
 State of sign-off
 ~~~~~~~~~~~~~~~~~
 
+Every row is from the release run, ``make signoff RELEASE=1`` from a clean
+checkout of commit 9817cc1, which ended with ``signoff: 11 passed, 0
+failed in 116 min``.
+
 .. list-table::
    :header-rows: 1
 
    * - Level or check
      - Result
      - Run
-   * - ``fpk_slice``
-     - SIGNOFF PASS, 27 checks passed and 7 not applicable
-     - ``slice-signoff-8`` on ``slice-route-7``
-   * - ``fpk_top``
-     - SIGNOFF PASS, 28 checks passed and 6 not applicable. Its levels check found the slice's run passed on the same GDS and RTL.
-     - ``top-signoff-8`` on ``top-route-17``
    * - ``fpk_slice`` with the release bars (``signoff run --release``)
-     - SIGNOFF PASS, 29 checks passed, lock and record included
-     - ``slice-release-1`` on ``slice-route-7``
+     - SIGNOFF PASS, 29 checks passed and 5 not applicable, ``lock`` passed and ``record`` 17 of 17 figures equal to the committed record
+     - ``slice-signoff-9`` on ``slice-route-7``
    * - ``fpk_top`` with the release bars
-     - not run: it takes about 70 minutes here and did not fit before the release was landed
-     -
+     - SIGNOFF PASS, 30 checks passed and 4 not applicable, ``lock`` passed and ``record`` 17 of 17. Its ``levels`` check found the slice's release-bar run of the same run passed on the same GDS and RTL.
+     - ``top-signoff-9`` on ``top-route-17``
    * - Flat timing of the top with the slices' netlists and parasitics
      - pass in both modes at both corners, worst setup +12.4 ps (``func``, slow), worst hold +14.3 ps (``func``, fast)
      - release run
-   * - Four-state reset check, withdrawn shape
+   * - Equivalence of the slice's synthesized and placed netlists with the RTL
+     - both proved
+     - release run
+   * - Hand-off views and their model check, withdrawn shape, workload figures
      - pass
      - release run
-   * - Scan shift of both levels, SLVT share, floorplan and scan targets, clock report
-     - failed in the release run, which could not run them; pass when run again on its build
-     - release run, then ``make own-checks`` on the same build (commits 0c63a72 and 43624cb)
+   * - Scan shift of both levels, SLVT share, four-state reset check, floorplan and scan targets, withdrawn shape, clock report
+     - all seven own checks passed
+     - release run
 
-Both levels pass the sign-off command on the release layouts, and flat
-timing passes. The release run as a whole ended with ``signoff: 9 passed,
-1 failed``, because five of the seven own checks could not run in it. The
-scan shift of each level, the SLVT share and the floorplan and scan target
-check each start with their own test cases, which need pytest, and the
-machine's Python had none. The clock report needs the routed timing of the
-slice, which ``make signoff`` did not build. ``make signoff`` now sets up
-pytest as CI does (commit 0c63a72) and the clock report asks for the routed
-timing (commit 43624cb). With both, ``make own-checks`` was run again on
-the release run's own build, without any layout being redone, and all seven
-checks passed: scan shift through both chains of the slice and all 16
-chains of the top, SLVT share 0%, the four-state reset check, floorplan and
-scan targets, withdrawn shape and the clock report. No whole ``make
-signoff`` has been run at those commits.
+Not applicable in both sign-off runs: ``frozen`` (nothing is frozen),
+``antenna`` (the kit has no antenna rules), ``rebuilt`` (no rebuilt view is
+listed) and ``faults`` (no project fault is listed); at the slice,
+``levels`` too (it holds no hardened block).
+
+An earlier run, ``make signoff`` from a clean checkout of commit 76f7324
+(``slice-signoff-8``, ``top-signoff-8``), gave the same sign-off figures,
+with the figures recorded rather than compared. Five of its seven own
+checks could not start there: the machine's Python had no pytest, and the
+clock report found no routed timing of the slice. Commits 0c63a72 and
+43624cb mend both, so 76f7324 is not the release. ``slice-release-1`` is an
+earlier release-bar run of the slice alone.
 
 Views
 -----
@@ -265,10 +265,16 @@ Known limitations
 * DRC runs on sampled windows, LVS extracts no devices, and the kit has no
   antenna rules. The Integration notes list these under What rests on
   estimates.
+* The sign-off's ``rtl`` check of the slice leaves one compare point, the
+  register ``u_claim.stage_a_word_valid``, to 20,000 random cycles. The
+  project's equivalence proofs of the slice's synthesized and placed
+  netlists with the RTL, and the sign-off's ``equiv`` check of the
+  synthesized against the routed netlist, ran in full in the release run
+  and passed.
 * Each slice has 96 in-flight entries, the least that the specification
   accepts. With addresses spread evenly, ``qin_ready`` stalls once more than
   768 quads are outstanding, which at 2 quads per cycle is a shading latency
   above 384 cycles.
 * The release layouts hold 292,711 cells, taps, fillers and macros aside,
-  against the plan's estimate of 188,000 instances (``slice-signoff-8``,
-  ``top-signoff-8``, and Specification, Size against the estimate).
+  against the plan's estimate of 188,000 instances (``slice-signoff-9``,
+  ``top-signoff-9``, and Specification, Size against the estimate).

@@ -6,7 +6,9 @@ the closure work (``slice-signoff-6``, ``top-signoff-5`` and the partial
 ``top-signoff-6``) to the whole runs on the layouts of commit bd64788
 (``slice-signoff-7`` on ``slice-route-7``, ``top-signoff-7`` on
 ``top-route-17``) and to the release run, ``make signoff`` from a clean
-checkout (``slice-signoff-8``, ``top-signoff-8``). Sign-off figures are the
+checkout (``slice-signoff-8``, ``top-signoff-8``), and then to the release
+1.0 run with the release bars (``slice-signoff-9``, ``top-signoff-9``), at the
+end. Sign-off figures are the
 sign-off command's; flat timing and the clock figures are the project's own
 scripts. Each change and its cause is in the record named in the last
 column.
@@ -132,8 +134,8 @@ Top
      - fail: cell area and wire length against ``top-signoff-5``
      - the new layout; recorded again by the release run
 
-Release run
------------
+Run of 76f7324
+--------------
 
 ``make signoff`` from a clean checkout of commit 76f7324 rebuilt both
 layouts byte for byte and gave SIGNOFF PASS at both levels
@@ -173,3 +175,111 @@ Flat timing passed in the same run (+12.4 ps setup, +14.3 ps hold). The
 own checks could not run in it, for want of pytest and of the slice's
 routed timing; with both mended they passed on the same build (Release
 notes, State of sign-off). ``signoff/pending`` stays empty.
+
+Release 1.0 run
+---------------
+
+``make signoff RELEASE=1`` (8 threads) from a clean checkout of commit
+9817cc1, with ``build/`` empty, passed every step: ``signoff: 11 passed, 0
+failed in 116 min``. It rebuilt both layouts byte for byte (the GDS and DEF
+checksums equal those of ``slice-route-7`` and ``top-route-17``), and the
+sign-off ran at both levels with the release bars and compared its figures
+with the committed ``runs/signoff.csv``. Every figure of the sign-off equals
+that of ``slice-signoff-8`` and ``top-signoff-8`` except the time of the RTL
+simulation, which the record does not hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - Slice layout and views
+     - pass
+     - 166 s
+   * - Equivalence of the slice's synthesized and placed netlists with the RTL
+     - pass, both proved
+     - 30 s
+   * - Top layout and routed timing
+     - pass
+     - 202 s
+   * - Hand-off views and their model check
+     - pass
+     - 49 s
+   * - Withdrawn shape, every stage and view
+     - pass
+     - 11 s
+   * - Sign-off of ``fpk_slice`` with the release bars (``slice-signoff-9``)
+     - SIGNOFF PASS, 29 passed, ``record`` 17 of 17 and ``lock`` passed
+     - 1,569 s
+   * - The slice's power for the top
+     - 31.72 mW
+     - 1 s
+   * - Sign-off of ``fpk_top`` with the release bars (``top-signoff-9``)
+     - SIGNOFF PASS, 30 passed, ``record`` 17 of 17, ``levels`` and ``lock`` passed
+     - 4,691 s
+   * - Workload figures on the RTL and both netlists of both levels
+     - 20 runs read, 0 misses
+     - 0 s
+   * - Flat timing, both modes, slow and fast
+     - 4 runs, 0 misses; +12.4 ps setup, +14.3 ps hold
+     - 37 s
+   * - Own checks
+     - all seven passed
+     - 197 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup, func SS
+     - Hold, FF
+     - Flat setup / hold
+     - Drop
+     - DRC, LVS
+     - Mutants
+     - Verdict, release bars
+   * - ``fpk_slice``
+     - +31.3 ps
+     - +16.0 ps
+     - 
+     - 0.31%
+     - pass, pass
+     - 30 of 30, 19 of 20
+     - SIGNOFF PASS
+   * - ``fpk_top``
+     - +27.3 ps
+     - +13.4 ps
+     - +12.4 / +14.3 ps
+     - 1.00%
+     - pass, pass
+     - 29 of 30, 19 of 20
+     - SIGNOFF PASS
+
+The changes that led to this run, each from the review of what had landed
+up to 864b0c2:
+
+* ``make signoff`` wrote the figures with ``--record`` on every run, so the
+  ``record`` check read not applicable and could not fail on a moved figure.
+  It now compares with the committed ``runs/signoff.csv`` by default, and
+  ``RECORD=1`` renews the file as a step of its own. In this run ``record``
+  passed at both levels, 17 of 17 figures within their 2%.
+* The release bars needed a second whole run of each level. ``RELEASE=1``
+  passes ``--release`` to both levels in the same run, and the top's
+  ``levels`` check read the slice's release run of that run.
+  ``slice-release-1`` (``signoff run --release`` on the slice alone, from the
+  project folder) stands as an earlier run.
+* The commit named as the release, 76f7324, did not pass its own ``make
+  signoff``: its own checks could not start there, and the scripts that
+  mend them came after it. The release is now 9817cc1, the commit of this
+  run. The run of 76f7324 stays above as the run before it.
+* The top's DRC sample: two further draws on the same layouts, in
+  ``runs/drc-sample.rst``.
+* The ``rtl`` check of the slice rests one of its 11,867 compare points
+  (``u_claim.stage_a_word_valid``) on 20,000 random cycles. The run now
+  includes the project's equivalence proofs of the slice's synthesized and
+  placed netlists with the RTL, which passed, and the sign-off's ``equiv``
+  check of the synthesized against the routed netlist passed at both
+  levels. The README's open list says so.
+
+``signoff/pending`` is empty, and ``signoff lock`` passes.

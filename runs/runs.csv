@@ -55,3 +55,5 @@ top-signoff-7,fpk_top,sign-off (whole; fails levels and record),27.3,0.0,13.4,,0
 slice-signoff-8,fpk_slice,sign-off (make signoff at 76f7324; SIGNOFF PASS),31.3,0.0,16.0,,0,5579
 top-signoff-8,fpk_top,sign-off (make signoff at 76f7324; SIGNOFF PASS),27.3,0.0,13.4,,0,91922
 slice-release-1,fpk_slice,sign-off --release (on the release layout; SIGNOFF PASS),31.3,0.0,16.0,,0,5579
+slice-signoff-9,fpk_slice,sign-off --release (make signoff RELEASE=1 at 9817cc1; SIGNOFF PASS; record compared),31.3,0.0,16.0,,0,5579
+top-signoff-9,fpk_top,sign-off --release (make signoff RELEASE=1 at 9817cc1; SIGNOFF PASS; record compared),27.3,0.0,13.4,,0,91922

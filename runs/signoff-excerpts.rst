@@ -3,10 +3,160 @@ Sign-off report excerpts
 
 The lines below are copied from the sign-off command's output. Only the
 verdict line of each check is kept, with the notes that say what a check
-left out or estimated.
+left out or estimated, and the figures line where the run printed it.
 
-``fpk_slice``, ``slice-signoff-8`` (release run)
--------------------------------------------------
+``fpk_slice``, ``slice-signoff-9`` (release 1.0 run, release bars)
+--------------------------------------------------------------------
+
+``make signoff RELEASE=1`` from a clean checkout of commit 9817cc1, with
+``build/`` empty, on the rebuilt ``slice-route-7``. The run applied the
+release bars (``--release``) and compared its figures with the committed
+``runs/signoff.csv`` (the ``record`` check)::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 58 s
+  PASS  size         2 of 2 items passed, 59 s
+  PASS  structure    6 of 6 items passed, 65 s
+  PASS  design       14 of 14 items passed, 68 s
+  PASS  grid         7 of 7 items passed, 73 s
+  PASS  equiv        6 of 6 items passed, 250 s
+          note: compared only with scan_en = 0, test_mode = 0
+          note: outputs not compared: scan_out[0], scan_out[1]
+  PASS  lvs          7 of 7 items passed, 285 s
+          note: black boxes with no layout, taken as their LEF pins: fakeregfile_64x64
+          note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+  PASS  crossings    4 of 4 items passed, 357 s
+          note: scan_en is taken as 0, so paths along the scan chains are not searched
+          note: scan_in[0] is taken as 0, so paths along the scan chains are not searched
+          note: scan_in[1] is taken as 0, so paths along the scan chains are not searched
+          note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+  PASS  electrical   13 of 13 items passed, 390 s
+          note: neither Liberty nor the SDC limits fanout
+  PASS  parasitics   3 of 3 items passed, 390 s
+  PASS  slack        36 of 36 items passed, 392 s
+          note: paths that touch fakeregfile_64x64 are estimates: the timing views are typical only
+  PASS  corners      11 of 11 items passed, 392 s
+          note: one set of RC rules serves the slow and the fast corner
+  PASS  macros       7 of 7 items passed, 615 s
+  PASS  coverage     3 of 3 items passed, 637 s
+  PASS  routing      6 of 6 items passed, 902 s
+          note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+  PASS  exceptions   3 of 3 items passed, 911 s
+  PASS  constrained  19 of 19 items passed, 912 s
+  PASS  clocks       10 of 10 items passed, 912 s
+  PASS  sdc          20 of 20 items passed, 912 s
+  PASS  rtl          7 of 7 items passed, 1218 s
+          note: compared only with scan_en = 0, test_mode = 0
+          note: outputs not compared: scan_out[0], scan_out[1]
+          note: not a full proof: 1 of 11867 compare points rest on 20000 random cycles (u_claim.stage_a_word_valid)
+  PASS  bench        15 of 15 items passed, 1264 s
+          note: tested through a level above, as fpk_tb.dut.u_slice0, fpk_tb.dut.u_slice1, fpk_tb.dut.u_slice2, fpk_tb.dut.u_slice3, fpk_tb.dut.u_slice4 and 3 more
+  PASS  power        3 of 3 items passed, 1347 s
+          note: activity comes from a run without cell delays, so glitch power is left out
+          note: the power of fakeregfile_64x64 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+  PASS  drc          3 of 3 items passed, 1400 s
+          note: black boxes with no layout, taken as their LEF pins: fakeregfile_64x64
+          note: the deck ran on 36 of the die's 130 windows; --seed draws others
+          note: 17649 markers lie in 8 rules that stock blocks break too, and are not judged
+  PASS  gatesim      24 of 24 items passed, 1408 s
+  PASS  ir           2 of 2 items passed, 1473 s
+          note: static, with ideal supplies: VDD over its 80 pin shapes on M5; VSS over its 81 pin shapes on M5
+  PASS  mutants      2 of 2 items passed, 1563 s
+          note: all: set aside by rule, without proof, and redrawn: 6. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+          note: survivor 97 (control): rtl/fpk_claim.sv:211: 'head_bank == 2'(bank)' stuck at 1, in the logic of u_claim.g_bank[1].u_ram.read_enable
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       17 of 17 items passed, 0 s
+  figures: bench_sustained_quads_per_cycle=2 bench_kill_latency_max=7 bench_verdict_latency_max=4 synth_cells=28847 die_area_um2=11160 core_area_um2=10704 cell_area_um2=4601.4 wire_length_um=2.6807e+05 power_mw=31.716 period_ns=1.176 setup_slack_ns=0.031296 hold_slack_ns=0.015974 timed_endpoints=20326 exceptions=3 excepted_endpoints=0
+  SIGNOFF PASS fpk_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``fpk_top``, ``top-signoff-9`` (release 1.0 run, release bars)
+----------------------------------------------------------------
+
+The same run, on the rebuilt ``top-route-17``, after ``slice-signoff-9``,
+whose result the ``levels`` check read::
+
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  size         2 of 2 items passed, 39 s
+          note: cells inside fpk_slice are not counted
+  PASS  structure    7 of 7 items passed, 42 s
+          note: unread inputs that are listed: 52
+  N/A   antenna      the kit has no antenna rules
+  PASS  design       14 of 14 items passed, 54 s
+  PASS  placement    4 of 4 items passed, 110 s
+  PASS  parasitics   3 of 3 items passed, 280 s
+  PASS  electrical   13 of 13 items passed, 280 s
+          note: neither Liberty nor the SDC limits fanout
+  PASS  slack        36 of 36 items passed, 282 s
+          note: timed by the project's Liberty views as given, not flat: fpk_slice
+  PASS  corners      11 of 11 items passed, 282 s
+          note: one set of RC rules serves the slow and the fast corner
+  PASS  equiv        6 of 6 items passed, 317 s
+          note: compared only with scan_en = 0, test_mode = 0
+          note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
+  PASS  rtl          6 of 6 items passed, 592 s
+          note: compared only with scan_en = 0, test_mode = 0
+          note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
+  PASS  routing      6 of 6 items passed, 638 s
+          note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+  PASS  grid         7 of 7 items passed, 690 s
+  PASS  bench        15 of 15 items passed, 754 s
+  PASS  coverage     3 of 3 items passed, 760 s
+  PASS  crossings    4 of 4 items passed, 771 s
+          note: scan_en is taken as 0, so paths along the scan chains are not searched
+          note: scan_in[0] is taken as 0, so paths along the scan chains are not searched
+          note: scan_in[1] is taken as 0, so paths along the scan chains are not searched
+          note: scan_in[2] is taken as 0, so paths along the scan chains are not searched
+          note: scan_in[3] is taken as 0, so paths along the scan chains are not searched
+          note: scan_in[4] is taken as 0, so paths along the scan chains are not searched
+          note: scan_in[5] is taken as 0, so paths along the scan chains are not searched
+          note: scan_in[6] is taken as 0, so paths along the scan chains are not searched
+          note: scan_in[7] is taken as 0, so paths along the scan chains are not searched
+          note: scan_in[8] is taken as 0, so paths along the scan chains are not searched
+          note: scan_in[9] is taken as 0, so paths along the scan chains are not searched
+          note: scan_in[10] is taken as 0, so paths along the scan chains are not searched
+          note: scan_in[11] is taken as 0, so paths along the scan chains are not searched
+          note: scan_in[12] is taken as 0, so paths along the scan chains are not searched
+          note: scan_in[13] is taken as 0, so paths along the scan chains are not searched
+          note: scan_in[14] is taken as 0, so paths along the scan chains are not searched
+          note: scan_in[15] is taken as 0, so paths along the scan chains are not searched
+          note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+  PASS  macros       7 of 7 items passed, 776 s
+          note: fakeregfile_64x64 is not placed at this level, so its views were not compared
+  PASS  gatesim      24 of 24 items passed, 782 s
+  PASS  power        3 of 3 items passed, 934 s
+          note: activity comes from a run without cell delays, so glitch power is left out
+          note: each fpk_slice counts with the 31.72 mW of its own run
+  PASS  lvs          7 of 7 items passed, 1181 s
+          note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+          note: traced to their pins, and not checked inside: fpk_slice
+  PASS  ir           2 of 2 items passed, 1309 s
+          note: static, with ideal supplies: VDD at the 1050 points of power.sources; VSS at the 810 points of power.sources
+  PASS  exceptions   3 of 3 items passed, 1394 s
+  PASS  clocks       13 of 13 items passed, 1395 s
+  PASS  constrained  19 of 19 items passed, 1395 s
+  PASS  sdc          20 of 20 items passed, 1395 s
+  PASS  mutants      2 of 2 items passed, 2340 s
+          note: survivor 16 (all): rtl/fpk_owner_ram.sv:20: u_slice0.u_claim.g_buffer[0].g_group[0].u_gate.clk inverted at pin wclk of u_slice7.u_claim.g_bank[1].u_ram.u_macro
+          note: survivor 99 (control): rtl/fpk_item_queue.sv:70: 'count != '0' stuck at 1 in 'in_valid[0] | (count != '0)', in the logic of u_kill_merge.g_queue[3].u_queue.u_gate.enable
+  PASS  drc          3 of 3 items passed, 4683 s
+          note: the deck ran on 233 of the die's 1161 windows; --seed draws others
+          note: 123352 markers lie in 14 rules that stock blocks break too, and are not judged
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        5 of 5 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       17 of 17 items passed, 0 s
+  figures: bench_sustained_quads_per_cycle=2 bench_kill_latency_max=7 bench_verdict_latency_max=4 synth_cells=11680 die_area_um2=1.1295e+05 core_area_um2=1.1146e+05 cell_area_um2=2568 wire_length_um=2.4751e+05 power_mw=259.41 period_ns=1.176 setup_slack_ns=0.027334 hold_slack_ns=0.013445 timed_endpoints=13036 exceptions=3 excepted_endpoints=0
+  SIGNOFF PASS fpk_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``fpk_slice``, ``slice-signoff-8`` (run of 76f7324)
+---------------------------------------------------
 
 ``make signoff`` from a clean checkout of commit 76f7324, with
 ``--record``, on ``slice-route-7``. The lock check's line is left out: it
@@ -72,8 +222,8 @@ is not applicable in a checkout outside the project's own folder, and
   N/A   record       15 figures were written to runs/signoff.csv, not compared
   SIGNOFF PASS fpk_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-``fpk_top``, ``top-signoff-8`` (release run)
---------------------------------------------
+``fpk_top``, ``top-signoff-8`` (run of 76f7324)
+-----------------------------------------------
 
 The same run, on ``top-route-17``::
 
