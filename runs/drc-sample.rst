@@ -9,13 +9,21 @@ draw. On the release layouts (``slice-route-7``, ``top-route-17``) further
 draws were run, each with its own output folder::
 
   signoff run signoff/fpk_slice.toml --only drc --seed SEED -j 3 --out build/drc-sample/slice-SEED
-  signoff run signoff/fpk_top.toml --only drc --seed SEED -j 3 --out build/drc-sample/top-SEED   # not finished
+  signoff run signoff/fpk_top.toml --only drc --seed SEED -j 3 --out build/drc-sample/top-SEED
+
+and the windows that they checked were counted with::
+
+  python3 scripts/drc_windows.py --jobs 4 --gds build/fpk_top/final/fpk_top.gds --top fpk_top 0=build/signoff/fpk_top SEED=build/drc-sample/top-SEED ...
 
 The seeds were picked to reach every slice window in few runs, by
 estimating each seed's draw from the layout's wire density beforehand.
 What counts is what each run checked: ``scripts/drc_windows.py`` reads
-each run's cut windows back and places them on the window grid. Seed 0 is
-the draw of a run without ``--seed`` (the release run's own).
+each run's cut windows back and places each in the window that, widened by
+the cut's margin, holds at least 90% of its small shapes. Seed 0 is the
+draw of a run without ``--seed`` (the release run's own). An earlier
+placement by the middle of a cut's shapes put two cuts of one top draw in
+the same window; the present one gives the slice the same counts as
+before and places every top cut in a window of its own.
 
 Slice
 -----
@@ -91,14 +99,39 @@ the kit also break.
 Top
 ---
 
-The release run's own draw (seed 0, ``top-signoff-8``) checked 233 of the
-top's 1,161 windows and passed, with 123,352 markers in the rules that stock
-blocks also break. Two more draws were started on the release layout, with
-seeds 366 and 930, which with seed 0 should reach 511 windows. Each checks
-233 windows and took far longer than a slice draw on the loaded machine;
-neither had finished when this record was written, so they give no result
-and the top's DRC rests on the one draw of the release run. They stay to be
-run.
+The top's draws ran on the release layout: the GDS that each run read has
+the checksum of the release run's (``e0045d56…``, ``top-route-17``). The
+release run's own draw (seed 0, ``top-signoff-9``) and two further draws
+each checked 233 windows and passed, with no marker outside the rules that
+stock blocks of the kit also break. The further draws ran beside the
+release run on 3 cores each, with the command above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Windows not checked before
+     - Checked so far
+     - Markers in the stock blocks' rules
+     - Time
+   * - 0 (``top-signoff-9``)
+     - 233
+     - 233
+     - 123,352
+     - 4,683 s
+   * - 366
+     - 152
+     - 385
+     - 122,299
+     - 9,622 s
+   * - 930
+     - 126
+     - 511
+     - 120,663
+     - 9,436 s
+
+511 of the top's 1,161 windows (44%) have been checked at least once, all
+of them clean. The other 650 windows have not been checked by any draw.
 
 What was not checked
 --------------------
