@@ -10,7 +10,8 @@ left out or estimated, and the figures line where the run printed it.
 
 ``make signoff RELEASE=1`` from a clean checkout of commit 9817cc1, with
 ``build/`` empty, on the rebuilt ``slice-route-7``. The run applied the
-release bars (``--release``) and compared its figures with the committed
+release bars (``--release``; its ``report.json`` reads ``"release": true``
+at both levels) and compared its figures with the committed
 ``runs/signoff.csv`` (the ``record`` check)::
 
   PASS  lock         2 of 2 items passed, 0 s
