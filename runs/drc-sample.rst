@@ -101,10 +101,11 @@ Top
 
 The top's draws ran on the release layout: the GDS that each run read has
 the checksum of the release run's (``e0045d56…``, ``top-route-17``). The
-release run's own draw (seed 0, ``top-signoff-9``) and two further draws
+release run's own draw (seed 0, ``top-signoff-9``) and four further draws
 each checked 233 windows and passed, with no marker outside the rules that
-stock blocks of the kit also break. The further draws ran beside the
-release run on 3 cores each, with the command above.
+stock blocks of the kit also break. Seeds 366 and 930 ran beside the
+release run on 3 cores each, and seeds 551 and 460 after it on 5 cores
+each, with the command above (``-j`` as stated).
 
 .. list-table::
    :header-rows: 1
@@ -129,9 +130,19 @@ release run on 3 cores each, with the command above.
      - 511
      - 120,663
      - 9,436 s
+   * - 551
+     - 108
+     - 619
+     - 124,652
+     - 5,974 s
+   * - 460
+     - 95
+     - 714
+     - 126,172
+     - 5,995 s
 
-511 of the top's 1,161 windows (44%) have been checked at least once, all
-of them clean. The other 650 windows have not been checked by any draw.
+714 of the top's 1,161 windows (61%) have been checked at least once, all
+of them clean. The other 447 windows have not been checked by any draw.
 
 What was not checked
 --------------------
