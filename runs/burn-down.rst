@@ -273,8 +273,8 @@ up to 864b0c2:
   signoff``: its own checks could not start there, and the scripts that
   mend them came after it. The release is now 9817cc1, the commit of this
   run. The run of 76f7324 stays above as the run before it.
-* The top's DRC sample: two further draws on the same layouts, in
-  ``runs/drc-sample.rst``.
+* The top's DRC sample: further draws on the release layout, each with its
+  own output folder, all passed (``runs/drc-sample.rst``).
 * The ``rtl`` check of the slice rests one of its 11,867 compare points
   (``u_claim.stage_a_word_valid``) on 20,000 random cycles. The run now
   includes the project's equivalence proofs of the slice's synthesized and
