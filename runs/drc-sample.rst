@@ -101,11 +101,11 @@ Top
 
 The top's draws ran on the release layout: the GDS that each run read has
 the checksum of the release run's (``e0045d56…``, ``top-route-17``). The
-release run's own draw (seed 0, ``top-signoff-9``) and four further draws
+release run's own draw (seed 0, ``top-signoff-9``) and five further draws
 each checked 233 windows and passed, with no marker outside the rules that
 stock blocks of the kit also break. Seeds 366 and 930 ran beside the
-release run on 3 cores each, and seeds 551 and 460 after it on 5 cores
-each, with the command above (``-j`` as stated).
+release run on 3 cores each, seeds 551 and 460 after it on 5 cores each,
+and seed 1383 on 4 cores, with the command above (``-j`` as stated).
 
 .. list-table::
    :header-rows: 1
@@ -140,9 +140,14 @@ each, with the command above (``-j`` as stated).
      - 714
      - 126,172
      - 5,995 s
+   * - 1383
+     - 81
+     - 795
+     - 120,477
+     - 6,256 s
 
-714 of the top's 1,161 windows (61%) have been checked at least once, all
-of them clean. The other 447 windows have not been checked by any draw.
+795 of the top's 1,161 windows (68%) have been checked at least once, all
+of them clean. The other 366 windows have not been checked by any draw.
 
 What was not checked
 --------------------
