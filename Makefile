@@ -262,6 +262,9 @@ FORCE:
 # Top level
 include flow/fpk_top/top.mk
 
+# Release 1.1, the ECO on the routed top
+include flow/fpk_top/eco.mk
+
 # Floorplan and scan targets
 include scripts/checks.mk
 
