@@ -32,31 +32,43 @@ Release 1.1 RTL: kill credits returned in excess are dropped and reported in STA
    end
  
    fpk_clock_gate u_kill_gate (
-@@ -187,11 +191,18 @@
+@@ -187,11 +191,31 @@
    // Credits that arrive during reset are dropped, because the front end's kill
    // buffer is reset with the block. The pin clears them at once, since the
    // reset pipeline reaches this counter two edges later.
 -  logic [1:0]           credit_return;
 -  logic [CREDIT_BITS:0] next_credits;
--
--  assign next_credits = {1'b0, credits} - (CREDIT_BITS + 1)'(kill_total)
--                        + (CREDIT_BITS + 1)'(credit_return[0]) + (CREDIT_BITS + 1)'(credit_return[1]);
 +  // A returned credit that would take the count above the pool is dropped
 +  // before the kills of the same edge are taken off, because those kills
-+  // reach the front end only after the edge.
++  // reach the front end only after the edge. The kills come last out of the
++  // merge walk, so they only select among counts worked out ahead of them.
 +  logic [1:0]             credit_return;
 +  logic [CREDIT_BITS:0]   credit_sum;
 +  logic [CREDIT_BITS-1:0] credit_limited;
++  logic [CREDIT_BITS-1:0] credit_less_one;
++  logic [CREDIT_BITS-1:0] credit_less_two;
 +  logic [CREDIT_BITS:0]   next_credits;
 +
 +  assign credit_sum = {1'b0, credits} + (CREDIT_BITS + 1)'(credit_return[0]) + (CREDIT_BITS + 1)'(credit_return[1]);
 +  assign credit_drop = credit_sum > (CREDIT_BITS + 1)'(KILL_CREDITS);
 +  assign credit_limited = credit_drop ? CREDIT_BITS'(KILL_CREDITS) : credit_sum[CREDIT_BITS-1:0];
-+  assign next_credits = {1'b0, credit_limited} - (CREDIT_BITS + 1)'(kill_next[0]) - (CREDIT_BITS + 1)'(kill_next[1]);
++  assign credit_less_one = credit_limited - CREDIT_BITS'(1);
++  assign credit_less_two = credit_limited - CREDIT_BITS'(2);
+ 
+-  assign next_credits = {1'b0, credits} - (CREDIT_BITS + 1)'(kill_total)
+-                        + (CREDIT_BITS + 1)'(credit_return[0]) + (CREDIT_BITS + 1)'(credit_return[1]);
++  always_comb begin
++    if (kill_next[1])
++      next_credits = {1'b0, credit_less_two};
++    else if (kill_next[0])
++      next_credits = {1'b0, credit_less_one};
++    else
++      next_credits = {1'b0, credit_limited};
++  end
  
    always_ff @(posedge clk) begin
      if (~rst_n)
-@@ -226,6 +237,10 @@
+@@ -226,6 +250,10 @@
    // invariants
    kill_credit_limit: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
      next_credits <= (CREDIT_BITS + 1)'(KILL_CREDITS));

@@ -28,15 +28,112 @@ eco-sources: $(ECO_SRC)/applied.txt
 
 # The patched top's sources, in the order of the release 1.0 top
 ECO_TOP_SOURCES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_SOURCES))
-ECO_NETLIST := $(ECO)/synth/fpk_top.v
+ECO_NETLIST := $(ECO)/patched/fpk_top.v
 
-$(ECO)/synth.sums: $(ECO_SRC)/applied.txt constraints/fpk_top.func.sdc tools/synth.tcl tools/tools.mk \
+$(ECO)/patched.sums: $(ECO_SRC)/applied.txt constraints/fpk_top.func.sdc tools/synth.tcl tools/tools.mk \
 		$(SLICE_VIEWS)/fpk_slice_slow.lib $(SLICE_VIEWS)/fpk_slice.lef $(KIT_MK) FORCE
 	@mkdir -p $(@D)
 	@new=$@.$$$$.new; sha256sum $(filter-out FORCE,$^) $(ECO_TOP_SOURCES) > $$new && \
 		if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
-$(ECO_NETLIST): $(ECO)/synth.sums
-	$(call synthesize,fpk_top,$(abspath $(ECO_TOP_SOURCES)),constraints/fpk_top.func.sdc,$(abspath $(ECO)/synth),$(SLOW_CELL_LIBS),$(abspath $(SLICE_VIEWS)/fpk_slice_slow.lib),$(CELL_LEFS) $(abspath $(SLICE_VIEWS)/fpk_slice.lef))
+$(ECO_NETLIST): $(ECO)/patched.sums
+	$(call synthesize,fpk_top,$(abspath $(ECO_TOP_SOURCES)),constraints/fpk_top.func.sdc,$(abspath $(ECO)/patched),$(SLOW_CELL_LIBS),$(abspath $(SLICE_VIEWS)/fpk_slice_slow.lib),$(CELL_LEFS) $(abspath $(SLICE_VIEWS)/fpk_slice.lef))
 
 synth-eco: $(ECO_NETLIST)
+
+# Cones of the changed registers
+# The registers whose next state the patch changes, by name. Every other
+# register keeps its logic, and its D net stands at the edge of the cones.
+ECO_REGISTERS := u_kill_merge.credits[*] u_regs.credit_excess u_regs.axi_rdata[0] u_regs.axi_rdata[1] u_regs.axi_rdata[8]
+ECO_MAX_CELLS := 400
+ECO_PATCH := $(ECO)/patch
+
+$(ECO_PATCH)/patch.sums: $(ECO_NETLIST) flow/lib/eco_cone.py $(SLICE_VIEWS)/fpk_slice.lef FORCE
+	$(sums)
+
+$(ECO_PATCH)/patch.tcl: $(ECO_PATCH)/patch.sums
+	$(PYTHON) flow/lib/eco_cone.py --netlist $(ECO_NETLIST) \
+		--lef $(foreach vt,$(CELL_VTS),$(KIT_CELL_LEF.$(vt))) $(SLICE_VIEWS)/fpk_slice.lef \
+		--registers $(ECO_REGISTERS) --max-cells $(ECO_MAX_CELLS) \
+		--out $(ECO_PATCH)/patch.json --tcl $@ > $(ECO_PATCH)/cones.txt
+	head -1 $(ECO_PATCH)/cones.txt
+
+# The ECO on the routed release 1.0 top
+# Each step saves its database, and a step is redone when the content of
+# its inputs changes. The start is a copy of release 1.0's final database,
+# with its final DEF kept beside it for the sign-off's [frozen] check.
+ECO_STEPS := $(ECO)/steps
+ECO_RESULTS := $(ECO)/results/asap7/fpk_top/base
+ECO_FLOW_TCL := flow/lib/eco.tcl flow/lib/scan.tcl $(sort $(wildcard flow/fpk_top/eco/*.tcl))
+ECO_LEFS = $(KIT_TECH_LEF) $(foreach vt,$(CELL_VTS),$(KIT_CELL_LEF.$(vt))) $(abspath $(SLICE_VIEWS)/fpk_slice.lef)
+ECO_FILL_CELLS := FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+# Two scan chains hold 2,013 flip-flops and the other fourteen 2,014.
+ECO_SCAN_CHAINS := 0 4
+ECO_SETUP_MARGIN := 25
+ECO_HOLD_MARGIN := 15
+eco_routing = MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4
+eco_script = $(call layout-script,flow/fpk_top/eco/$(1).tcl,$(ECO_STEPS)/$(1)$(3).log,FLOW_LIB_DIR=$(abspath flow/lib) ECO_OUT_DIR=$(abspath $(ECO_STEPS)) $(2))
+
+$(ECO)/start/fpk_top.def $(ECO)/start/6_final.odb &: $(TOP)/final/fpk_top.def $(TOP_RESULTS)/6_final.odb
+	@mkdir -p $(ECO)/start
+	cp $(TOP)/final/fpk_top.def $(ECO)/start/fpk_top.def
+	cp $(TOP_RESULTS)/6_final.odb $(ECO)/start/6_final.odb
+
+$(ECO_STEPS)/steps.sums: $(ECO)/start/6_final.odb $(ECO_PATCH)/patch.tcl $(ECO_FLOW_TCL) flow/lib/eco_splice.py \
+		constraints/fpk_top.func.sdc $(SLICE_VIEW_FILES) tools/tools.mk $(KIT_MK) flow/fpk_top/eco.mk FORCE
+	$(sums)
+
+# 1 netlist, 2 placement and hold, 3 route of the touched nets, 4 splice,
+# 5 sizes on extracted wires, 6 route of the nets of resized cells, 7 fill
+$(ECO_STEPS)/7_fill.odb: $(ECO_STEPS)/steps.sums
+	@rm -rf $(ECO_STEPS)/*.odb $(ECO_STEPS)/*.def $(ECO_STEPS)/*.txt
+	@mkdir -p $(ECO_STEPS)
+	$(call eco_script,netlist,ECO_START_DB=$(abspath $(ECO)/start/6_final.odb) ECO_PATCH_TCL=$(abspath $(ECO_PATCH)/patch.tcl) \
+		ECO_FILL_CELLS='$(ECO_FILL_CELLS)' ECO_OUT_DB=$(abspath $(ECO_STEPS)/1_netlist.odb))
+	cp $(ECO_STEPS)/nets_touched.txt $(ECO_STEPS)/nets_routed.txt
+	$(call eco_script,place,ECO_IN_DB=$(abspath $(ECO_STEPS)/1_netlist.odb) ECO_SCAN_CHAINS='$(ECO_SCAN_CHAINS)' \
+		ECO_NEW_REGISTERS=$(abspath $(ECO_STEPS)/new_registers.txt) ECO_NETS=$(abspath $(ECO_STEPS)/nets_routed.txt) \
+		ECO_SLOW_LIBS='$(call top_corner_libs,slow)' ECO_FAST_LIBS='$(call top_corner_libs,fast)' \
+		ECO_SDC=$(abspath constraints/fpk_top.func.sdc) ECO_RC=$(KIT_PLATFORM_DIR)/setRC.tcl \
+		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		ECO_OUT_DB=$(abspath $(ECO_STEPS)/2_place.odb) ECO_OUT_DEF=$(abspath $(ECO_STEPS)/2_place.def))
+	$(call eco_script,route,ECO_LEFS='$(ECO_LEFS)' ECO_IN_DEF=$(abspath $(ECO_STEPS)/2_place.def) \
+		ECO_NETS=$(abspath $(ECO_STEPS)/nets_routed.txt) ECO_OUT_DEF=$(abspath $(ECO_STEPS)/3_route.def) $(eco_routing),_3)
+	cp $(ECO_STEPS)/route_drc.rpt $(ECO_STEPS)/route_drc_3.rpt
+	$(PYTHON) flow/lib/eco_splice.py --placed $(ECO_STEPS)/2_place.def --routed $(ECO_STEPS)/3_route.def \
+		--nets $(ECO_STEPS)/nets_routed.txt --drc $(ECO_STEPS)/route_drc_3.rpt --out $(ECO_STEPS)/4_splice.def
+	$(call eco_script,final,ECO_LEFS='$(ECO_LEFS)' ECO_IN_DEF=$(abspath $(ECO_STEPS)/4_splice.def) ECO_FILL=0 \
+		ECO_FILL_CELLS='$(ECO_FILL_CELLS)' ECO_OUT_DB=$(abspath $(ECO_STEPS)/4_splice.odb),_4)
+	cat $(ECO_STEPS)/cells_added.txt $(ECO_STEPS)/new_registers.txt $(ECO_STEPS)/hold_buffers.txt > $(ECO_STEPS)/new_cells.txt
+	$(call eco_script,size,ECO_IN_DB=$(abspath $(ECO_STEPS)/4_splice.odb) ECO_SLOW_LIBS='$(call top_corner_libs,slow)' \
+		ECO_RULES=$(KIT_PLATFORM_DIR)/rcx_patterns.rules ECO_SDC=$(abspath constraints/fpk_top.func.sdc) \
+		ECO_CELLS=$(abspath $(ECO_STEPS)/new_cells.txt) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+		ECO_NETS_OUT=$(abspath $(ECO_STEPS)/nets_resized.txt) \
+		ECO_OUT_DB=$(abspath $(ECO_STEPS)/5_size.odb) ECO_OUT_DEF=$(abspath $(ECO_STEPS)/5_size.def))
+	$(call eco_script,route,ECO_LEFS='$(ECO_LEFS)' ECO_IN_DEF=$(abspath $(ECO_STEPS)/5_size.def) \
+		ECO_NETS=$(abspath $(ECO_STEPS)/nets_resized.txt) ECO_OUT_DEF=$(abspath $(ECO_STEPS)/6_route.def) $(eco_routing),_6)
+	cp $(ECO_STEPS)/route_drc.rpt $(ECO_STEPS)/route_drc_6.rpt
+	$(PYTHON) flow/lib/eco_splice.py --placed $(ECO_STEPS)/5_size.def --routed $(ECO_STEPS)/6_route.def \
+		--nets $(ECO_STEPS)/nets_resized.txt --drc $(ECO_STEPS)/route_drc_6.rpt --out $(ECO_STEPS)/6_splice.def
+	$(call eco_script,final,ECO_LEFS='$(ECO_LEFS)' ECO_IN_DEF=$(abspath $(ECO_STEPS)/6_splice.def) ECO_FILL=1 \
+		ECO_FILL_CELLS='$(ECO_FILL_CELLS)' ECO_OUT_DB=$(abspath $@),_7)
+
+# The release 1.0 rules finish the ECO's database into its DEF, netlist and
+# merged GDS, with the top's own folders pointed at the ECO.
+ECO_MAKE = $(MAKE) --no-print-directory TOP=$(ECO) TOP_RESULTS=$(ECO_RESULTS) \
+	-o $(ECO_RESULTS)/5_route.odb
+
+.PHONY: eco-top final-eco timing-route-eco
+
+# The finished ECO stands where the flow's finish step reads a routed
+# database, and is copied there only when it changed.
+final-eco: $(ECO_STEPS)/7_fill.odb
+	@mkdir -p $(ECO_RESULTS)
+	cmp -s $< $(ECO_RESULTS)/5_route.odb || cp $< $(ECO_RESULTS)/5_route.odb
+	cmp -s $(TOP_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc || cp $(TOP_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ECO_MAKE) final-top
+
+eco-top: final-eco
+
+timing-route-eco: final-eco
+	$(ECO_MAKE) timing-route-top
