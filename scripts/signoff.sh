@@ -1,8 +1,10 @@
 #!/usr/bin/env bash
-# Whole sign-off of both levels from the committed files. Each step runs even
-# when an earlier one failed, so that one run shows every miss; the last line
-# counts them. The slice is signed off before the top, whose level check
-# reads the slice's verdict from the slice's run of this sign-off.
+# Whole sign-off of the shipped design from the committed files: release
+# 1.0's layouts are built, the release 1.1 ECO is applied to the top, and the
+# slice and the ECO'd top are signed off. Each step runs even when an earlier
+# one failed, so that one run shows every miss; the last line counts them.
+# The slice is signed off before the top, whose level check reads the
+# slice's verdict from the slice's run of this sign-off.
 #
 # By default both levels' figures are compared with the committed
 # runs/signoff.csv (the sign-off's record check), so that a moved figure
@@ -70,9 +72,9 @@ fi
 step "slice layout and views" make THREADS="${threads}" final-slice views-slice
 # The slice's synthesized and placed netlists against the RTL, by equivalence
 step "slice equivalence with the RTL" make THREADS="${threads}" equiv-slice equiv-slice-placed
-step "top layout and routed timing" make THREADS="${threads}" final-top timing-route-top
-step "hand-off views" make THREADS="${threads}" views
-step "withdrawn shape, every stage and view" make THREADS="${threads}" check-withdrawn-release
+step "release 1.0 top layout" make THREADS="${threads}" final-top
+step "release 1.1 ECO and routed timing" make THREADS="${threads}" final-eco timing-route-eco
+step "hand-off views, abstract equal to release 1.0's" make THREADS="${threads}" views-eco
 step "signoff fpk_slice" verdict build/signoff/fpk_slice.log \
   signoff run signoff/fpk_slice.toml -j "${threads}" "${flags[@]}"
 # The top's drop analysis loads each slice with the power of the slice's own
@@ -85,11 +87,12 @@ print(f"slice power for the top: {power} mW")
 sys.exit(0 if power > 0 else 1)'
 }
 step "slice power for the top" slice_power
-step "signoff fpk_top" verdict build/signoff/fpk_top.log \
-  signoff run signoff/fpk_top.toml -j "${threads}" "${flags[@]}"
-step "workload figures on RTL and netlists" make workload-figures
-step "flat timing" make THREADS="${threads}" flat-timing
-step "own checks" make THREADS="${threads}" own-checks
+step "signoff fpk_top_eco" verdict build/signoff/fpk_top_eco.log \
+  signoff run signoff/fpk_top_eco.toml -j "${threads}" "${flags[@]}"
+step "workload figures on RTL and netlists" make workload-figures \
+  WORKLOAD_RUNS="fpk_slice=build/signoff/fpk_slice fpk_top=build/signoff/fpk_top_eco"
+step "flat timing" make THREADS="${threads}" flat-timing-eco
+step "own checks, withdrawn shape included" make THREADS="${threads}" own-checks-eco
 
 for name in "${failures[@]}"; do
   echo "failed: ${name}"

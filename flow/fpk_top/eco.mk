@@ -120,10 +120,15 @@ $(ECO_STEPS)/7_fill.odb: $(ECO_STEPS)/steps.sums
 
 # The release 1.0 rules finish the ECO's database into its DEF, netlist and
 # merged GDS, with the top's own folders pointed at the ECO.
-ECO_MAKE = $(MAKE) --no-print-directory TOP=$(ECO) TOP_RESULTS=$(ECO_RESULTS) \
-	-o $(ECO_RESULTS)/5_route.odb
+# The finished ECO's database is never made again by those rules, which
+# would build it from a floorplan. Sub-makes do not inherit -o, so the own
+# checks' sub-make gets it in its own command line.
+ECO_KEEP := -o $(ECO_RESULTS)/5_route.odb
+ECO_MAKE = $(MAKE) --no-print-directory TOP=$(ECO) TOP_RESULTS=$(ECO_RESULTS) $(ECO_KEEP) \
+	OWN_MAKE='$(MAKE) --no-print-directory -f Makefile -f scripts/own_checks.mk $(ECO_KEEP)'
 
-.PHONY: eco-top final-eco timing-route-eco
+.PHONY: eco-top final-eco timing-route-eco flat-timing-eco views-eco own-checks-eco check-floorplan-eco \
+	check-withdrawn-eco
 
 # The finished ECO stands where the flow's finish step reads a routed
 # database, and is copied there only when it changed.
@@ -137,3 +142,38 @@ eco-top: final-eco
 
 timing-route-eco: final-eco
 	$(ECO_MAKE) timing-route-top
+
+flat-timing-eco: final-eco
+	$(ECO_MAKE) flat-timing
+
+# Hand-off views of the shipped top. Its abstract must hold release 1.0's
+# pins, outline and obstructions, because the ECO changes nothing that the
+# parent's floorplan sees. The layout read back from DEF writes the supply
+# pins first, so the two are compared pin by pin, and the hand-off keeps
+# release 1.0's file.
+views-eco: final-eco views-top
+	$(ECO_MAKE) views
+	$(PYTHON) scripts/same_abstract.py $(ECO)/views/fpk_top.lef $(TOP)/views/fpk_top.lef
+	cp $(TOP)/views/fpk_top.lef $(VIEWS)/fpk_top.lef
+
+# Own checks of the shipped top
+# The four-state check runs the patched RTL, the floorplan check reads the
+# ECO's final DEF, and the withdrawn shape is sought in release 1.0's
+# stages, the ECO's netlists and DEFs and the hand-off views.
+ECO_XPROP_SOURCES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(call design_files,fpk_top)) \
+	rtl/macros/fakeregfile_64x64.v tb/models/ICGx1_ASAP7_75t_R.sv tests/xprop_tb.sv
+ECO_OWN_CHECKS := scan-shift-slice scan-shift-top slvt-share xprop clock-report check-floorplan-eco check-withdrawn-eco
+
+check-floorplan-eco: check-floorplan-cases $(KIT_MK)
+	$(PYTHON) scripts/check_floorplan.py fpk_slice --def $(BUILD)/fpk_slice/check/fpk_slice.def \
+		--lef $(CHECK_LEFS.fpk_slice)
+	$(PYTHON) scripts/check_floorplan.py fpk_top --def $(ECO)/final/fpk_top.def --lef $(CHECK_LEFS.fpk_top)
+
+check-withdrawn-eco:
+	$(MAKE) --no-print-directory check-withdrawn WITHDRAWN_SCOPE=release TOP=$(BUILD)/fpk_top \
+		TOP_RESULTS=$(BUILD)/fpk_top/results/asap7/fpk_top/base
+	$(PYTHON) scripts/check_withdrawn.py $(ECO_NETLIST) $(ECO)/start/fpk_top.def $(ECO)/final/fpk_top.def \
+		$(ECO_RESULTS)/6_final.v $(ECO_STEPS)/2_place.def $(ECO_STEPS)/5_size.def
+
+own-checks-eco: eco-sources
+	$(ECO_MAKE) own-checks OWN_CHECK_TARGETS='$(ECO_OWN_CHECKS)' XPROP_SOURCES='$(ECO_XPROP_SOURCES)'
