@@ -162,7 +162,22 @@ views-eco: final-eco views-top
 # stages, the ECO's netlists and DEFs and the hand-off views.
 ECO_XPROP_SOURCES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(call design_files,fpk_top)) \
 	rtl/macros/fakeregfile_64x64.v tb/models/ICGx1_ASAP7_75t_R.sv tests/xprop_tb.sv
-ECO_OWN_CHECKS := scan-shift-slice scan-shift-top slvt-share xprop clock-report check-floorplan-eco check-withdrawn-eco
+ECO_OWN_CHECKS := scan-shift-slice scan-shift-top slvt-share xprop-eco clock-report check-floorplan-eco check-withdrawn-eco
+ECO_XPROP := $(BUILD)/own/xprop_eco
+
+# The four-state check on the patched RTL, and first on a copy of it whose
+# write channel register is left out of reset, where it must fail
+.PHONY: xprop-eco
+xprop-eco: eco-sources
+	@rm -rf $(ECO_XPROP)
+	@mkdir -p $(ECO_XPROP)/case
+	patch -s -o $$(realpath $(ECO_XPROP)/case)/fpk_regs.sv $(ECO_SRC)/rtl/fpk_regs.sv tests/cases/xprop/unreset_register.patch
+	@printf '%s\n' $(patsubst $(ECO_SRC)/rtl/fpk_regs.sv,$(ECO_XPROP)/case/fpk_regs.sv,$(ECO_XPROP_SOURCES)) > $(ECO_XPROP)/case/xprop.f
+	! $(OWN_MAKE) xprop-run XPROP_RUN_LIST=$(ECO_XPROP)/case/xprop.f XPROP_RUN_LOG=$(ECO_XPROP)/case/xprop.log \
+		> $(ECO_XPROP)/case/make.log 2>&1
+	grep 'XPROP FAIL' $(ECO_XPROP)/case/xprop.log
+	@printf '%s\n' $(ECO_XPROP_SOURCES) > $(ECO_XPROP)/xprop.f
+	@$(OWN_MAKE) xprop-run XPROP_RUN_LIST=$(ECO_XPROP)/xprop.f XPROP_RUN_LOG=$(ECO_XPROP)/xprop.log
 
 check-floorplan-eco: check-floorplan-cases $(KIT_MK)
 	$(PYTHON) scripts/check_floorplan.py fpk_slice --def $(BUILD)/fpk_slice/check/fpk_slice.def \
@@ -176,4 +191,4 @@ check-withdrawn-eco:
 		$(ECO_RESULTS)/6_final.v $(ECO_STEPS)/2_place.def $(ECO_STEPS)/5_size.def
 
 own-checks-eco: eco-sources
-	$(ECO_MAKE) own-checks OWN_CHECK_TARGETS='$(ECO_OWN_CHECKS)' XPROP_SOURCES='$(ECO_XPROP_SOURCES)'
+	$(ECO_MAKE) own-checks OWN_CHECK_TARGETS='$(ECO_OWN_CHECKS)'
