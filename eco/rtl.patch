@@ -32,50 +32,42 @@ Release 1.1 RTL: kill credits returned in excess are dropped and reported in STA
    end
  
    fpk_clock_gate u_kill_gate (
-@@ -187,11 +191,31 @@
-   // Credits that arrive during reset are dropped, because the front end's kill
-   // buffer is reset with the block. The pin clears them at once, since the
-   // reset pipeline reaches this counter two edges later.
--  logic [1:0]           credit_return;
--  logic [CREDIT_BITS:0] next_credits;
+@@ -200,11 +204,24 @@
+       credit_return <= kill_credit;
+   end
+ 
++  // Credits in excess
 +  // A returned credit that would take the count above the pool is dropped
 +  // before the kills of the same edge are taken off, because those kills
-+  // reach the front end only after the edge. The kills come last out of the
-+  // merge walk, so they only select among counts worked out ahead of them.
-+  logic [1:0]             credit_return;
-+  logic [CREDIT_BITS:0]   credit_sum;
-+  logic [CREDIT_BITS-1:0] credit_limited;
-+  logic [CREDIT_BITS-1:0] credit_less_one;
-+  logic [CREDIT_BITS-1:0] credit_less_two;
-+  logic [CREDIT_BITS:0]   next_credits;
++  // reach the front end only after the edge. The count is then the pool less
++  // those kills. The count of release 1.0 is kept as a net of its own, so
++  // that its routed logic stays, and serves every edge without a drop.
++  (* keep *) logic [CREDIT_BITS-1:0] base_credits;
++  logic [CREDIT_BITS:0]              credit_sum;
 +
++  assign base_credits = (reset | ~rst_n) ? CREDIT_BITS'(KILL_CREDITS) : next_credits[CREDIT_BITS-1:0];
 +  assign credit_sum = {1'b0, credits} + (CREDIT_BITS + 1)'(credit_return[0]) + (CREDIT_BITS + 1)'(credit_return[1]);
 +  assign credit_drop = credit_sum > (CREDIT_BITS + 1)'(KILL_CREDITS);
-+  assign credit_limited = credit_drop ? CREDIT_BITS'(KILL_CREDITS) : credit_sum[CREDIT_BITS-1:0];
-+  assign credit_less_one = credit_limited - CREDIT_BITS'(1);
-+  assign credit_less_two = credit_limited - CREDIT_BITS'(2);
- 
--  assign next_credits = {1'b0, credits} - (CREDIT_BITS + 1)'(kill_total)
--                        + (CREDIT_BITS + 1)'(credit_return[0]) + (CREDIT_BITS + 1)'(credit_return[1]);
-+  always_comb begin
-+    if (kill_next[1])
-+      next_credits = {1'b0, credit_less_two};
-+    else if (kill_next[0])
-+      next_credits = {1'b0, credit_less_one};
-+    else
-+      next_credits = {1'b0, credit_limited};
-+  end
- 
++
    always_ff @(posedge clk) begin
-     if (~rst_n)
-@@ -226,6 +250,10 @@
+-    if (reset | ~rst_n)
+-      credits <= CREDIT_BITS'(KILL_CREDITS);
++    if (credit_drop)
++      credits <= CREDIT_BITS'(KILL_CREDITS) - CREDIT_BITS'(kill_next[0]) - CREDIT_BITS'(kill_next[1]);
+     else
+-      credits <= next_credits[CREDIT_BITS-1:0];
++      credits <= base_credits;
+   end
+ 
+   // kills sent, for the counter
+@@ -225,7 +242,9 @@
+ 
    // invariants
    kill_credit_limit: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
-     next_credits <= (CREDIT_BITS + 1)'(KILL_CREDITS));
+-    next_credits <= (CREDIT_BITS + 1)'(KILL_CREDITS));
++    ~credit_drop |-> next_credits <= (CREDIT_BITS + 1)'(KILL_CREDITS));
 +  kill_credit_held: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
 +    credits <= CREDIT_BITS'(KILL_CREDITS));
-+  kill_credit_dropped: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
-+    credit_drop |-> credit_limited == CREDIT_BITS'(KILL_CREDITS) && credit_sum > (CREDIT_BITS + 1)'(KILL_CREDITS));
    kill_lanes_in_order: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
      kill_valid[1] |-> kill_valid[0]);
  
@@ -93,7 +85,7 @@ Release 1.1 RTL: kill credits returned in excess are dropped and reported in STA
  module fpk_regs
    import fpk_pkg::*;
  (
-@@ -34,14 +35,16 @@
+@@ -34,14 +35,17 @@
    output logic [31:0]                        axi_rdata,
    output logic [1:0]                         axi_rresp,
  
@@ -110,10 +102,11 @@ Release 1.1 RTL: kill credits returned in excess are dropped and reported in STA
  
 -  localparam logic [31:0] ID_VALUE = 32'h4650_4B01;
 +  localparam logic [31:0] ID_VALUE = 32'h4650_4B02;
++  localparam logic [31:0] BASE_ID_VALUE = 32'h4650_4B01;
    localparam logic [31:0] CONFIG_VALUE = {11'd0, 5'(KILL_CREDITS), 4'd0, 4'(SLICES), 8'(INFLIGHT_ENTRIES)};
    localparam logic [1:0]  OKAY = 2'd0;
    localparam logic [1:0]  SLVERR = 2'd2;
-@@ -215,6 +218,23 @@
+@@ -215,28 +219,62 @@
      .value    (verdict_count)
    );
  
@@ -137,16 +130,73 @@ Release 1.1 RTL: kill credits returned in excess are dropped and reported in STA
    // read channel
    logic        next_rvalid;
    logic [9:0]  read_offset;
-@@ -228,7 +248,7 @@
-       ID:            read_value = ID_VALUE;
-       CONFIG:        read_value = CONFIG_VALUE;
-       CONTROL:       read_value = {31'd0, counting_enabled};
+-  logic [31:0] read_value;
++  logic [31:0] base_value;
+ 
+   assign next_rvalid = (axi_arvalid & axi_arready) | (axi_rvalid & ~axi_rready);
+   assign read_offset = axi_araddr[11:2];
+ 
+   always_comb begin
+     case (read_offset)
+-      ID:            read_value = ID_VALUE;
+-      CONFIG:        read_value = CONFIG_VALUE;
+-      CONTROL:       read_value = {31'd0, counting_enabled};
 -      STATUS:        read_value = 32'(kill_credits);
-+      STATUS:        read_value = {23'd0, credit_excess, 3'd0, kill_credits};
-       QUAD_COUNT:    read_value = quad_count;
-       KILL_COUNT:    read_value = kill_count;
-       VERDICT_COUNT: read_value = verdict_count;
-@@ -283,5 +303,7 @@
+-      QUAD_COUNT:    read_value = quad_count;
+-      KILL_COUNT:    read_value = kill_count;
+-      VERDICT_COUNT: read_value = verdict_count;
+-      SCRATCH:       read_value = scratch;
+-      default:       read_value = 32'd0;
++      ID:            base_value = BASE_ID_VALUE;
++      CONFIG:        base_value = CONFIG_VALUE;
++      CONTROL:       base_value = {31'd0, counting_enabled};
++      STATUS:        base_value = 32'(kill_credits);
++      QUAD_COUNT:    base_value = quad_count;
++      KILL_COUNT:    base_value = kill_count;
++      VERDICT_COUNT: base_value = verdict_count;
++      SCRATCH:       base_value = scratch;
++      default:       base_value = 32'd0;
+     endcase
+   end
+ 
++  // Release 1.1 fields
++  // The read data of release 1.0 is kept as a net of its own, and the new
++  // ID and the CREDIT_EXCESS flag are laid over it, so that the routed
++  // layout of release 1.0 keeps its read multiplexer.
++  (* keep *) logic [31:0] base_read_data;
++  logic [31:0]            read_data;
++
++  assign base_read_data = reset ? 32'd0 : base_value;
++
++  always_comb begin
++    read_data = base_read_data;
++    if (~reset & (read_offset == ID))
++      read_data[1:0] = ID_VALUE[1:0];
++    if (~reset & (read_offset == STATUS))
++      read_data[8] = credit_excess;
++  end
++
+   always_ff @(posedge reg_clk) begin
+     if (port_reset) begin
+       axi_arready <= 1'b0;
+@@ -259,13 +297,11 @@
+   );
+ 
+   always_ff @(posedge read_clk) begin
+-    if (reset) begin
+-      axi_rdata <= 32'd0;
++    axi_rdata <= read_data;
++    if (reset)
+       axi_rresp <= OKAY;
+-    end else begin
+-      axi_rdata <= read_value;
++    else
+       axi_rresp <= (read_offset <= SCRATCH) ? OKAY : SLVERR;
+-    end
+   end
+ 
+   logic checks_on;
+@@ -283,5 +319,7 @@
      axi_rvalid & ~axi_rready |=> axi_rvalid);
    one_write_at_a_time: assert property (@(posedge reg_clk) disable iff (!checks_on || port_reset !== 1'b0)
      axi_bvalid |-> ~axi_awready & ~axi_wready);

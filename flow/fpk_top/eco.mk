@@ -45,7 +45,10 @@ synth-eco: $(ECO_NETLIST)
 # The registers whose next state the patch changes, by name. Every other
 # register keeps its logic, and its D net stands at the edge of the cones.
 ECO_REGISTERS := u_kill_merge.credits[*] u_regs.credit_excess u_regs.axi_rdata[0] u_regs.axi_rdata[1] u_regs.axi_rdata[8]
-ECO_MAX_CELLS := 400
+# The patched RTL keeps release 1.0's next count and read data as nets of
+# their own, which are the D inputs of those registers in the start layout.
+ECO_BASE_NETS := u_kill_merge.base_credits[*]=u_kill_merge.credits[*] u_regs.base_read_data[*]=u_regs.axi_rdata[*]
+ECO_MAX_CELLS := 100
 ECO_PATCH := $(ECO)/patch
 
 $(ECO_PATCH)/patch.sums: $(ECO_NETLIST) flow/lib/eco_cone.py $(SLICE_VIEWS)/fpk_slice.lef FORCE
@@ -54,7 +57,7 @@ $(ECO_PATCH)/patch.sums: $(ECO_NETLIST) flow/lib/eco_cone.py $(SLICE_VIEWS)/fpk_
 $(ECO_PATCH)/patch.tcl: $(ECO_PATCH)/patch.sums
 	$(PYTHON) flow/lib/eco_cone.py --netlist $(ECO_NETLIST) \
 		--lef $(foreach vt,$(CELL_VTS),$(KIT_CELL_LEF.$(vt))) $(SLICE_VIEWS)/fpk_slice.lef \
-		--registers $(ECO_REGISTERS) --max-cells $(ECO_MAX_CELLS) \
+		--registers $(ECO_REGISTERS) --base-nets $(ECO_BASE_NETS) --max-cells $(ECO_MAX_CELLS) \
 		--out $(ECO_PATCH)/patch.json --tcl $@ > $(ECO_PATCH)/cones.txt
 	head -1 $(ECO_PATCH)/cones.txt
 

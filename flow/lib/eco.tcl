@@ -36,6 +36,7 @@ proc eco_output_net {inst pin} {
 set ::eco_anchors [dict create]
 set ::eco_cells {}
 set ::eco_changed {}
+set ::eco_protected [dict create]
 
 proc eco_anchor {net kind args} {
     dict set ::eco_anchors $net [list $kind {*}$args]
@@ -107,7 +108,7 @@ proc eco_find_register {base} {
 # Registers, macros, ports and clock gates stay.
 proc eco_sweep {net} {
     set block [ord::get_db_block]
-    if {[llength [$net getBTerms]] > 0} {
+    if {[llength [$net getBTerms]] > 0 || [dict exists $::eco_protected [$net getName]]} {
         return
     }
     set driver NULL

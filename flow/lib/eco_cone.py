@@ -97,6 +97,9 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--registers", nargs="+", required=True,
                         help="patterns of the changed registers' names, without the cell kind")
+    parser.add_argument("--base-nets", nargs="*", default=[],
+                        help="NET=REGISTER pairs, * standing for a bit: nets of the new netlist that carry the"
+                             " start layout's D input of a changed register")
     parser.add_argument("--max-cells", type=int, required=True)
     parser.add_argument("--out", required=True, help="the patch as JSON")
     parser.add_argument("--tcl", required=True, help="the patch as Tcl commands for the layout tool")
@@ -154,7 +157,22 @@ def main():
     anchors = {}
     cells = {}
 
+    # nets that carry a changed register's D input of the start layout
+    base_nets = {}
+    for pair in args.base_nets:
+        net_pattern, register_pattern = pair.split("=")
+        regex = re.escape(net_pattern).replace(r"\*", "(.*)")
+        for net in set(drivers) | set(loads):
+            match = re.fullmatch(regex, net)
+            if match:
+                base_nets[net] = register_pattern.replace("*", match.group(1))
+    if args.base_nets and not base_nets:
+        raise SystemExit(f"no net matches {' '.join(args.base_nets)}")
+    changed_bases = {base_name(name) for name in changed}
+
     def anchor(net):
+        if net in base_nets and base_nets[net] in changed_bases:
+            return {"start_d_of": base_nets[net]}
         if net in held_d_nets:
             return {"d_of": held_d_nets[net]}
         driver = drivers.get(net)

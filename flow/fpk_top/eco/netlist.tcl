@@ -10,6 +10,26 @@ eco_index_registers
 source [eco_setting ECO_PATCH_TCL]
 set ::eco_removed {}
 
+# Start D inputs
+# Where the new netlist keeps a changed register's D input of the start
+# layout as a net of its own, that net of the start layout stays with its
+# logic and becomes an input of the new cone.
+set nets [dict create]
+set anchor_nets {}
+dict for {net anchor} $::eco_anchors {
+    lassign $anchor kind base
+    if {$kind eq "start_d_of"} {
+        set inst [eco_find_register $base]
+        if {$inst eq "NULL"} {
+            error "eco: no register $base in the start layout"
+        }
+        set target [eco_output_net $inst D]
+        dict set nets $net $target
+        dict set ::eco_protected [$target getName] 1
+        lappend anchor_nets [$target getName]
+    }
+}
+
 # Old cones
 # The changed registers leave their D nets, and every gate that then drives
 # nothing goes. Their sites are filled again, so that the placement of the
@@ -55,10 +75,11 @@ foreach register $::eco_changed {
 
 # Anchors
 # Each net at the edge of a cone stands for a net of the start database.
-set nets [dict create]
-set anchor_nets {}
 dict for {net anchor} $::eco_anchors {
     lassign $anchor kind base pin
+    if {$kind eq "start_d_of"} {
+        continue
+    }
     if {$kind eq "register" && [eco_find_register $base] in $new_registers} {
         set target [odb::dbNet_create $block "eco$net"]
         [[eco_find_register $base] findITerm $pin] connect $target
