@@ -83,8 +83,12 @@ def main():
     parser.add_argument("--gds", required=True, help="the level's GDS that the runs read")
     parser.add_argument("--top", required=True)
     parser.add_argument("--jobs", type=int, default=1, help="cuts read side by side")
+    parser.add_argument("--list", help="file to write each run's windows to, a line each: seed, column, line")
+    parser.add_argument("--targets", help="windows that must be checked, a line each: column, line; fails on any"
+                                          " that no run checked")
     parser.add_argument("runs", nargs="+", metavar="SEED=FOLDER", help="a run's seed and its output folder")
     args = parser.parse_args()
+    listed = []
 
     xs, ys = grid(args.gds, args.top)
     total = (len(xs) - 1) * (len(ys) - 1)
@@ -111,11 +115,28 @@ def main():
                 return 1
             new = windows - covered
             covered |= windows
+            listed += [f"{seed} {column} {line}" for column, line in sorted(windows)]
             print(f"seed {seed}: {len(windows)} windows, {len(new)} not checked before, {len(covered)} of {total} so far")
     missing = sorted(set(np.ndindex(len(xs) - 1, len(ys) - 1)) - covered)
     if missing:
         print(f"not checked: {len(missing)} windows, " + " ".join(f"({c},{l})" for c, l in missing[:40]))
     print(f"drc windows: {len(covered)} of {total} checked")
+    if args.list:
+        Path(args.list).write_text("".join(f"{item}\n" for item in listed))
+    if args.targets:
+        targets = set()
+        for row in open(args.targets):
+            words = row.split()
+            if words:
+                targets.add((int(words[0]), int(words[1])))
+        if not targets:
+            print(f"drc_windows: no target window in {args.targets}")
+            return 1
+        left = sorted(targets - covered)
+        print(f"targets: {len(targets) - len(left)} of {len(targets)} checked")
+        if left:
+            print("targets not checked: " + " ".join(f"({c},{l})" for c, l in left))
+            return 1
     return 0
 
 

@@ -94,3 +94,31 @@ def test_a_run_without_cuts_fails(tmp_path, die):
     code, lines = run(die, f"0={tmp_path / 'a'}")
     assert code == 1, lines
     assert lines[-1].startswith("drc_windows: no windows in")
+
+
+def test_targets_all_checked_pass(die, tmp_path):
+    folder = make_run(tmp_path / "run", [cut_of(0, 0), cut_of(2, 1)])
+    targets = tmp_path / "targets.txt"
+    targets.write_text("0 0\n2 1\n")
+    listed = tmp_path / "list.txt"
+    code, lines = run(die, "--targets", str(targets), "--list", str(listed), f"7={folder}")
+    assert code == 0, lines
+    assert "targets: 2 of 2 checked" in lines
+    assert listed.read_text().split("\n")[:2] == ["7 0 0", "7 2 1"]
+
+
+def test_target_left_unchecked_fails(die, tmp_path):
+    folder = make_run(tmp_path / "run", [cut_of(0, 0)])
+    targets = tmp_path / "targets.txt"
+    targets.write_text("0 0\n1 1\n")
+    code, lines = run(die, "--targets", str(targets), f"7={folder}")
+    assert code == 1
+    assert "targets not checked: (1,1)" in lines
+
+
+def test_empty_targets_fail(die, tmp_path):
+    folder = make_run(tmp_path / "run", [cut_of(0, 0)])
+    targets = tmp_path / "targets.txt"
+    targets.write_text("\n")
+    code, _ = run(die, "--targets", str(targets), f"7={folder}")
+    assert code == 1
