@@ -7,6 +7,10 @@ gives every port, field and register, and the result wherever two requests
 meet on one location or resource. Every number that the testbench needs is
 stated here once.
 
+This page describes release 1.1. Release 1.0 differs only in the kill credit
+count, its report in ``STATUS`` and the ``ID`` value, and the text names it
+where it differs.
+
 Conventions
 -----------
 
@@ -165,17 +169,57 @@ Kill-out
      - ``no_live``
      - The victim has no live pixel left
 
+Kill credits
+~~~~~~~~~~~~
+
 The block starts with 16 kill credits after reset, which is the size of the
 front end's kill buffer. The buffer is shared by both lanes, and the credits
 form one pool. Each kill sent takes one credit, whatever its lane, and each
 bit of ``kill_credit`` that is 1 at an edge returns one. The two bits only
 allow two returns per cycle, so a credit for a kill sent on lane 0 can come
 back on either bit. A front end with a separate buffer per lane does not fit
-this port. The front end must not
-return more credits than kills it has received since reset. Kills use lane 0
-before lane 1. Credits returned while ``rst_n`` is 0 are ignored, and the
-count goes back to 16, because the front end's kill buffer is reset with the
-block.
+this port. The front end must not return more credits than kills it has
+received since reset. Kills use lane 0 before lane 1. Credits returned while
+``rst_n`` is 0 are ignored, and the count goes back to 16, because the front
+end's kill buffer is reset with the block. Reset gives the cycles around a
+reset in which a credit is counted.
+
+A kill is sent at the edge that loads it into the kill-out register, and
+``kill_valid`` shows it in the cycle after that edge. A credit returned in
+cycle *t* is registered at edge *t* and added to the count at edge *t* + 1.
+At each ``clk`` edge the count becomes::
+
+   min(count + credits added, 16) - kills sent
+
+Here count is the value before the edge, which ``STATUS[4:0]`` shows in the
+cycle that ends with the edge. The kills sent at an edge follow the count
+before it, so they are at most two and at most that count.
+
+Excess credits
+~~~~~~~~~~~~~~
+
+A credit that would take the count above 16 before the kills of the same
+edge are taken off is an excess credit. Those kills reach the front end only
+after the edge, so the front end cannot have freed their entries yet. An
+excess credit is dropped, and ``CREDIT_EXCESS`` (``STATUS[8]``) is set at
+that edge. When both credits of an edge are in excess, both are dropped.
+
+The block cannot see how full the front end's buffer is, so it finds an
+excess credit only at an edge at which the count would pass 16. An excess
+credit returned while kills are outstanding is taken into the count, and the
+block can overrun the buffer before the pool is next full. For example, the
+count is 12 and the front end holds four kills. In one cycle the front end
+frees one entry but returns two credits. The count becomes 14 while the
+buffer has 13 free entries. Nothing is dropped, and ``CREDIT_EXCESS`` stays
+at 0. If the shader then stalls and the front end frees nothing more, the
+block can send 14 kills, and the last of them is a 17th kill for the
+16-entry buffer. The excess stays in the count until every kill sent has had
+its credit returned. The last of those credits would take the count to 17,
+so it is dropped and reported, and the count is right again.
+
+Integrators who keep release 1.0 should know that there an excess credit
+raises the 5-bit count to 17 or 18, the block can then send up to two kills
+more than the buffer holds, and nothing reports it.
 
 Writeback request
 -----------------
@@ -328,6 +372,18 @@ Where requests meet
      - Both are answered in the same cycle
    * - Kill credits at zero
      - Kills wait in the slices. Quads back up to ``qin_ready``. Writebacks and verdicts go on
+   * - A credit added at an edge at which the count is 16 and no kill is sent
+     - The credit is dropped and ``CREDIT_EXCESS`` is set. The count stays 16. Two credits at that edge are both dropped
+   * - Two credits added at an edge at which the count is 15 and no kill is sent
+     - One credit is counted and one dropped. The count becomes 16 and ``CREDIT_EXCESS`` is set
+   * - An excess credit at an edge that sends kills (count 16, one credit added, two kills sent)
+     - The credit is dropped before the kills are taken off. The count becomes 14 and ``CREDIT_EXCESS`` is set
+   * - An excess credit while kills are outstanding (the count stays at or below 16)
+     - The credit is counted and not reported. It is found at the first edge at which the count would pass 16 (see Excess credits)
+   * - A clear of ``CREDIT_EXCESS`` at the ``clk`` edge of a drop
+     - ``CREDIT_EXCESS`` stays 1
+   * - A ``STATUS`` read at the ``clk`` edge of a drop or of a clear
+     - The read returns ``CREDIT_EXCESS`` from before that edge
    * - ``vd_ready`` at 0
      - Verdicts wait in the block, and ``wb_ready`` falls before any would be lost
    * - In-flight table full in one slice
@@ -372,7 +428,37 @@ valid outputs at 0 during reset. ``kill_valid`` and ``vd_valid`` are 0 from
 the cycle after ``rst_n`` is first sampled 0.
 
 A reset in mid-traffic drops every quad, kill, writeback and verdict inside
-the block. Owner tags, tile buffers and the kill credit count start afresh.
+the block. Owner tags, tile buffers, the kill credit count and
+``CREDIT_EXCESS`` start afresh.
+
+Kill credits around a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Here *F* is the first cycle in which ``rst_n`` is 0 and *R* the first cycle
+in which it is 1 again. ``kill_credit`` is registered at every edge at which
+``rst_n`` is 1, and the register is cleared at every edge at which it is 0.
+The count is set to 16 and ``CREDIT_EXCESS`` is cleared by ``rst_n`` itself
+at edges *F* to *R* - 1, and through the reset pipeline, two registers behind
+the pin, at edges *F* + 2 to *R* + 1. The pool is full after a reset, so the
+first credit that is counted is an excess credit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Credit returned in
+     - Outcome
+   * - Cycle *F* - 1
+     - Registered at edge *F* - 1. The pin resets the count at edge *F*, so the credit is lost and not reported
+   * - Cycles *F* to *R* - 1
+     - Ignored
+   * - Cycle *R*
+     - Registered at edge *R*. The reset pipeline resets the count and ``CREDIT_EXCESS`` at edge *R* + 1, so the credit is dropped and not reported
+   * - Cycle *R* + 1 and later
+     - Counted. A credit returned in cycle *R* + 1 is dropped at edge *R* + 2 and reported, and ``STATUS[8]`` is 1 from cycle *R* + 3
+
+The register port takes its first address several cycles later (see the
+Specification, Reset), so every ``STATUS`` read after the reset shows such a
+drop.
 
 Registers
 ---------
@@ -395,8 +481,8 @@ register changes nothing. ``axi_wstrb`` selects the bytes written.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4650_4B01
-     - Block identity and version
+     - 0x4650_4B02
+     - Block identity and version (0x4650_4B01 in release 1.0)
    * - 0x004
      - ``CONFIG``
      - RO
@@ -406,12 +492,12 @@ register changes nothing. ``axi_wstrb`` selects the bytes written.
      - ``CONTROL``
      - RW
      - 0x0000_0001
-     - [0] counters run. Writing 1 to [1] clears the three counters and reads back 0
+     - [0] counters run. Writing 1 to [1] clears the three counters, and writing 1 to [2] clears ``CREDIT_EXCESS``. Both read back 0
    * - 0x00C
      - ``STATUS``
      - RO
      - 0x0000_0010
-     - [4:0] kill credits held by the block now
+     - [4:0] kill credits held by the block now, never above 16. [8] ``CREDIT_EXCESS``, set when a credit was dropped
    * - 0x010
      - ``QUAD_COUNT``
      - RO
@@ -436,6 +522,22 @@ register changes nothing. ``axi_wstrb`` selects the bytes written.
 Counters count while ``CONTROL[0]`` is 1. A counter read returns the count at
 the ``reg_clk`` edge that accepts the read address. A clear at an edge wins
 over a count at that edge.
+
+``CREDIT_EXCESS`` is sticky. It is set at every ``clk`` edge that drops a
+credit (see Excess credits), and it stays 1 until software clears it or the
+block is reset. A write of 1 to ``CONTROL[2]`` clears it at the ``reg_clk``
+edge that performs the ``CONTROL`` write, which is also a ``clk`` edge, in the
+same way as ``CONTROL[1]`` clears the counters. A drop at that same edge wins
+over the clear, so the flag stays 1 and no drop is lost. A ``STATUS`` read
+shows the count and the flag as they stand in the cycle that ends with the
+``reg_clk`` edge that accepts the read address.
+
+``CONTROL[0]`` shares byte 0 with the two clear bits, and every write of
+byte 0 writes it as well. To clear the flag while the counters run, software must
+therefore write 0x5. A write of 0x4 clears the flag and stops the counters.
+
+In release 1.0 ``CONTROL[2]`` and ``STATUS[8]`` read 0, and a write to
+``CONTROL[2]`` changes nothing.
 
 The slave takes a write address and its data in any order, in one cycle or
 in different cycles. It performs the write at the first ``reg_clk`` edge at
