@@ -163,3 +163,62 @@ or an assertion, before anything was changed.
      - Serious
      - Already settled in the Interface document: one pool of 16 credits for the front end's one 16-entry buffer shared by both lanes, either bit returning a credit of either lane, 16 after reset. The text now says so in as many words. The directed test passed.
      - ``kill_credits``
+
+Release 1.1 review
+------------------
+
+Release 1.1 limits the kill credit count at 16 and reports an excess credit
+in ``STATUS``, as a functional ECO on the routed top of release 1.0. Its plan
+was reviewed in one round, against the requirements, the plan and the
+released design, by a reading that had no part in the plan. It showed four
+serious and three minor faults, each with its failing case, and each was
+checked against the released RTL before the plan was changed as below.
+
+The bench runs named here come with release 1.1's patch to the bench, and
+the layout checks are those of the ECO's sign-off configuration
+``fpk_top_eco``. None of them had been run when this table was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ER-1
+     - The count is 12 with four kills held by the front end. In one cycle the front end frees one entry but returns two credits. The count becomes 14 with only 13 free entries, nothing is dropped and ``STATUS[8]`` stays 0, and with the shader stalled the block can send a 17th kill into the 16-entry buffer. The block cannot know the front end's occupancy, so this cannot be caught earlier.
+     - Serious
+     - The plan and the Interface document state that an excess credit is found only at an edge at which the count would pass 16, and that the buffer can be overrun before then.
+     - ``credit_excess_full`` (flag set, count held at 16 at a full pool), ``credit_excess_pair`` (two credits at 15), ``credit_excess_kills`` (excess at an edge that sends kills), ``credit_excess_late`` (the late report under load, the only run in which the bench's buffer check allows the stated overrun)
+   * - ER-2
+     - The ECO removed only the changed nets' wiring and bounded the rerouted nets by the nets of the patch. On a routed database the router also moves untouched neighbours and clock trunks, whatever their wire type, so the bound on rerouted nets fails. A moved trunk in the kill merge, where flat timing has +12.4 ps, can break setup on a path that the ECO is not allowed to repair.
+     - Serious
+     - The changed nets are routed in a scratch session from the DEF with every other net held as special wiring, and their wiring is spliced into the patched DEF. Only if that fails does the ECO fall back to an incremental route, and then the whole top and flat timing are timed again.
+     - ``frozen`` and ``goals`` checks of ``fpk_top_eco``, flat timing of the ECO'd top
+   * - ER-3
+     - The lock check wants every sign-off configuration to include the locked limits file of its own name, and only ``fpk_slice`` and ``fpk_top`` had one, so the lock check fails on ``fpk_top_eco``.
+     - Serious
+     - ``fpk_top_eco.limits.toml`` is locked with the same limits as the top.
+     - ``lock`` check of ``fpk_top_eco``
+   * - ER-4
+     - ``rst_n`` rises before edge *R*, and a credit is registered at edge *R*, but the count's reset, which comes through the reset pipeline, holds until edge *R* + 1 and drops it. The plan said both that the flag is set at any edge that drops a credit and that the reset clears the flag, which contradict each other at that edge.
+     - Serious
+     - A credit returned in the first cycle after reset is dropped by the reset and not reported, and one returned a cycle later is counted and reported. The Interface document gives the exact cycles, derived from the RTL.
+     - ``credit_after_reset`` (a credit in the first and in the second cycle after each reset, in mid-traffic)
+   * - ER-5
+     - The ``[frozen]`` table of ``fpk_top_eco`` was to start from the layout tool's database, which sign-off cannot read.
+     - Minor
+     - The table starts from a kept copy of release 1.0's final DEF of the top, and one reason covers all its exceptions.
+     - ``frozen`` check of ``fpk_top_eco``
+   * - ER-6
+     - ``CONTROL[0]`` shares byte 0 with the clear bit, so a write of 0x4 to clear the flag stops the counters.
+     - Minor
+     - The Interface document tells software to write 0x5 to clear the flag while the counters run.
+     - ``credit_excess_clear`` (a clear with the counters running, and a clear at the edge of a drop), ``registers`` (``ID`` 0x4650_4B02, ``CONTROL[2]`` and ``STATUS[8]``)
+   * - ER-7
+     - Fourteen of the sixteen top chains hold 2,014 flip-flops, so the flag's flip-flop in one of them would add a shift cycle to every load.
+     - Minor
+     - The flag's flip-flop goes into one of the two shorter chains, so the shift cycles per load stay as in release 1.0.
+     - Scan shift simulation through every chain of the ECO'd top, and the chain table of the Integration notes
