@@ -1,6 +1,94 @@
 Release notes
 =============
 
+Release 1.1 of Shyok-FPK is a functional change to the top of release 1.0.
+The count of kill credits is held at 16 or below, and a credit that the
+front end returns in excess is dropped and reported in ``STATUS``. The
+slices, the outline and the pins are those of release 1.0, which is the
+block rebanked onto four ``fakeregfile_64x64`` macros per slice.
+
+Release 1.1
+-----------
+
+In release 1.0 the kill credit count is five bits wide and not limited. A
+front end that returns more credits than kills it has received makes the
+count read 17 or 18, and the block can then send up to two kills more than
+the front end's 16-entry kill buffer holds, with nothing to show it.
+Release 1.1 drops every credit that would take the count above 16 and sets
+the sticky flag ``CREDIT_EXCESS``. Nothing else in the function changes. The
+Interface document gives the rules under Kill-out, Reset and Registers.
+
+Register map change
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Release 1.0
+     - Release 1.1
+   * - ``ID``
+     - 0x4650_4B01
+     - 0x4650_4B02
+   * - ``CONTROL[2]``
+     - reads 0, a write changes nothing
+     - a write of 1 clears ``CREDIT_EXCESS``, reads 0
+   * - ``STATUS[4:0]``
+     - kill credits held, 17 or 18 after an excess credit
+     - kill credits held, never above 16
+   * - ``STATUS[8]``
+     - reads 0
+     - ``CREDIT_EXCESS``, sticky
+
+The reset values are unchanged, and ``STATUS`` still reads 0x0000_0010 after
+reset. No other register and no port changes.
+
+Software
+~~~~~~~~
+
+Software can read ``ID`` to tell the releases apart. ``CREDIT_EXCESS`` at 1
+means that the front end has returned at least one credit for a kill it
+never received, which breaks the interface's credit rule. The block finds
+such a credit only at an edge at which the count would pass 16, so the flag
+can be set after the front end's buffer has already been overrun (Interface,
+Excess credits). It is a report of a fault in the front end, not a recovery
+from it. To clear the flag while the counters run, software writes 0x5 to
+``CONTROL``, because ``CONTROL[0]`` shares the byte with the clear bit.
+
+Design and layout
+~~~~~~~~~~~~~~~~~
+
+The change is in ``fpk_kill_merge``, which limits the count, and in
+``fpk_regs``, which holds the flag, its clear and the new ``ID``. It adds
+one flip-flop, ``CREDIT_EXCESS``, on ``clk``. The RTL, the scripts and the
+flow of release 1.0 stay as they are, so make still rebuilds release 1.0
+from them. The RTL change is a patch in ``eco/``, which ``make eco-sources``
+applies to a copy of ``rtl/``, ``tb/`` and ``model/`` in ``build/``, and
+``make synth-eco`` synthesizes the patched top.
+
+The layout of release 1.1 is an ECO on release 1.0's routed top. The cells
+of the changed logic come from the patched top's synthesized netlist, every
+other cell stays where it is, and only the nets that the patch touches are
+routed again (Design review, ER-2). The slices are not touched, and their
+layout and views are those of release 1.0. The flag's flip-flop is a scan
+flip-flop in one of the top's chains (Integration notes, Scan).
+
+The top's GDS, Liberty, netlists and SPEF are new in release 1.1. Its
+abstract (LEF), its constraints and pin lists, the memory set-up script and
+every view of the slice are those of release 1.0.
+
+Results of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The bench runs of release 1.1 (Design review, Release 1.1 review), the ECO
+on the layout and the sign-off of ``fpk_top_eco`` had not been run when
+these notes were written.
+
+@@ECO_FIGURES@@
+
+Release 1.0
+-----------
+
 Release 1.0 of Shyok-FPK is the block rebanked onto the new memory release.
 ``fpk_top`` holds eight copies of the hardened ``fpk_slice``, and every slice
 now keeps its owner tags in four ``fakeregfile_64x64`` macros instead of two
@@ -11,7 +99,7 @@ clean checkout of that commit with ``build/`` empty, rebuilt byte for byte.
 That run passed every step in 116 minutes on 8 threads.
 
 Memory change
--------------
+~~~~~~~~~~~~~
 
 The architecture assumed two 128x64 1R1W macros per slice. The new memory
 release withdraws that shape (``fakeregfile_128x64``), so each slice rebanks
@@ -47,7 +135,7 @@ latency bounds are those fixed for the old shape, and the rebanked block
 keeps them without an added stage.
 
 Memory set-up script
-~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^
 
 ``flow/tech_setup.py`` removes the withdrawn shape from the kit's macro list.
 The Makefile runs it before any other step when the copy is missing or the
@@ -89,7 +177,7 @@ it. The links point into the installed kit, which must therefore stay in
 place.
 
 Results
--------
+~~~~~~~
 
 Each figure names the run that made it. Runs are recorded in ``runs/``. The
 release run signs off the slice as ``slice-signoff-9`` and the top as
@@ -150,7 +238,7 @@ slice's netlists run as ``u_slice0`` inside the top's testbench.
 The activity run for power gave the same three figures at both levels.
 
 State of sign-off
-~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^
 
 Every row is from the release run, ``make signoff RELEASE=1`` from a clean
 checkout of commit 9817cc1, which ended with ``signoff: 11 passed, 0
@@ -200,7 +288,9 @@ Views
 ``make views`` builds the hand-off views of both levels into
 ``build/views`` from the final routed layouts. It is one folder, and each
 file is named by its level and, where it has one, its corner. Nothing in
-``build/`` is kept in the repository.
+``build/`` is kept in the repository. The table describes the views of
+release 1.0. Release 1.1 has new GDS, Liberty, netlists and SPEF of the top,
+built in the same way from the ECO's layout, and keeps the other views.
 
 .. list-table::
    :header-rows: 1
@@ -248,6 +338,12 @@ it, and the largest difference was 1.67 ps (``fpk_top``, slow, setup of
 Known limitations
 -----------------
 
+These hold for both releases, except where a release is named.
+
+* In release 1.1 an excess credit returned while kills are outstanding is
+  found only at an edge at which the count would pass 16, so the front
+  end's kill buffer can be overrun before ``CREDIT_EXCESS`` is set
+  (Interface, Excess credits). Release 1.0 reports no excess credit at all.
 * The SDC views source ``/opt/signoff/sdc.tcl``, a Tcl file of the sign-off
   command, for ``at_mean_arrival``, which returns the register nearest the
   mean clock arrival of the level as the reference of the port budgets. A
@@ -275,6 +371,6 @@ Known limitations
   accepts. With addresses spread evenly, ``qin_ready`` stalls once more than
   768 quads are outstanding, which at 2 quads per cycle is a shading latency
   above 384 cycles.
-* The release layouts hold 292,711 cells, taps, fillers and macros aside,
+* Release 1.0's layouts hold 292,711 cells, taps, fillers and macros aside,
   against the plan's estimate of 188,000 instances (``slice-signoff-9``,
   ``top-signoff-9``, and Specification, Size against the estimate).
