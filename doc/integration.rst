@@ -11,11 +11,46 @@ says what the parent design receives and what it must provide. The ports,
 fields and registers are fixed in the Interface document, and the hand-off
 views are listed in the Release notes.
 
-Figures measured on the layout name the run that made them. The release
-layouts are ``slice-route-7`` and ``top-route-17``, and their sign-off runs
-are ``slice-signoff-9`` and ``top-signoff-9``, the release run's, with the
-release bars. Runs are recorded in
-``runs/``.
+Figures measured on the layout name the run that made them. They are
+those of release 1.0, whose layouts are ``slice-route-7`` and
+``top-route-17``, and whose sign-off runs are ``slice-signoff-9`` and
+``top-signoff-9``, the release run's, with the release bars. Runs are
+recorded in ``runs/``.
+
+Release 1.1
+-----------
+
+Release 1.1 is an ECO on the routed top of release 1.0. It holds the kill
+credit count at 16 and reports an excess credit in ``STATUS[8]`` (Release
+notes, Release 1.1). For the parent design it changes the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - What the parent does
+   * - Outline, pins and supply pins (the LEF view)
+     - unchanged
+     - nothing, the floorplan stays as for release 1.0
+   * - GDS, Liberty, netlists and SPEF of the top
+     - new
+     - takes the new views and times the block again with them
+   * - Constraints, pin lists, memory set-up script, and every view of the slice
+     - unchanged
+     - nothing
+   * - Registers
+     - ``ID`` 0x4650_4B02, ``CONTROL[2]`` clears ``CREDIT_EXCESS`` in ``STATUS[8]``
+     - the driver reads the flag, and writes 0x5 to ``CONTROL`` to clear it while the counters run
+   * - Kill-out
+     - a credit that would take the count above 16 is dropped and reported
+     - nothing, the front end keeps the same credit rule
+   * - Scan
+     - one top chain gains the flag's flip-flop (see Scan)
+     - generates its patterns from the new netlist
+
+A parent that keeps release 1.0 gets no report of an excess credit, and the
+Interface document, under Excess credits, says what the block then does.
 
 Outline and pins
 ----------------
@@ -203,7 +238,8 @@ together at one edge. The AXI4-Lite master must be held in reset for as
 long as the block, and AXI4-Lite already requires its valid outputs to be 0
 then. The front end's kill buffer and kill credit state must be reset by the
 same reset as the block. The block's credit count returns to 16, and credits
-returned while ``rst_n`` is 0 are ignored.
+returned while ``rst_n`` is 0 and in the first cycle after it are not counted
+(Interface, Reset).
 
 The path from ``rst_n`` to the ready outputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -329,7 +365,7 @@ logic must keep are these:
    * - Quad-in
      - ``qin_ready`` takes both lanes. The age tag rises by one, modulo 2,048, for every quad, lane 0 first. The ages of all outstanding quads lie within 1,024 consecutive ages. The reserved bits 47:27 are sent as 0.
    * - Kill-out
-     - No ready. The block holds 16 credits after reset, one pool for both lanes. Each bit of ``kill_credit`` at 1 returns one credit, and the front end must not return more credits than kills it has received. A kill for a quad whose verdict the front end already has must be dropped.
+     - No ready. The block holds 16 credits after reset, one pool for both lanes. Each bit of ``kill_credit`` at 1 returns one credit, and the front end must not return more credits than kills it has received. A credit that would take the count above 16 is dropped and reported in ``STATUS[8]``. A kill for a quad whose verdict the front end already has must be dropped.
    * - Writeback request
      - Every accepted quad gets exactly one writeback request, in a later cycle than the quad. ``wb_ready`` takes both lanes.
    * - Verdict
@@ -381,6 +417,10 @@ inverted output to the next one's scan input, so a chain can invert, and the
 pattern generator must take that from the netlist. Our scan shift
 simulation passed through all 16 chains of the routed netlist of
 ``top-route-17``, in the own checks of the release run.
+
+The table gives the chains of release 1.0. In release 1.1 the flip-flop of
+``CREDIT_EXCESS`` is stitched into one of the two shorter chains, which
+gives @@CHAIN@@. The shift cycles per load therefore stay at 2,014.
 
 Power
 -----
