@@ -13,7 +13,8 @@ tells each shaded quad which of its pixels it may still write.
 * `Integration notes <integration.rst>`_: the outline, clocks, reset, port
   budgets, scan and power, as the parent design sees them
 * `Pin order <pins.rst>`_: the order of the pins on the north and west edges
-* `Release notes <release_notes.rst>`_: release 1.0 on the rebanked
-  memories, its results, views and known limitations
+* `Release notes <release_notes.rst>`_: release 1.1 with its kill credit
+  limit and report, release 1.0 on the rebanked memories, results, views and
+  known limitations
 * `Design review <design_review.rst>`_: the faults found in the plan, their
   fixes and the runs that cover them

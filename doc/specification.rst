@@ -13,6 +13,10 @@ The owner tags were planned in two 128x64 macros per slice. That shape has
 been withdrawn from the memory release, so each slice now keeps its tags in
 four ``fakeregfile_64x64`` macros, 32 in all, with the same 131,072 bits.
 
+This specification describes release 1.1. It differs from release 1.0 only
+in the kill credit counter, which keeps the count at or below 16 and reports
+a credit returned in excess (see Kill credit counter).
+
 The ports, fields, registers and the result of every collision are fixed in
 the Interface document. The slice's ports and fields are fixed in the Slice
 partition document. This specification says how the block meets them.
@@ -73,7 +77,7 @@ alone. It never needs to know what the other slices are doing.
      - Quad-in registers, slice select, per-slice intake credits, ``qin_ready``
    * - top
      - ``fpk_kill_merge``
-     - Merges the slices' claim records in acceptance order, kill credit counter
+     - Merges the slices' claim records in acceptance order, kill credit counter limited to 16
    * - top
      - ``fpk_wb_order``
      - Sends writeback lookups to their slices, returns verdicts in request order
@@ -343,6 +347,31 @@ input registers and the counter). A front end that returns a credit within
 five cycles of taking the kill never holds the kill port below two kills per
 cycle.
 
+Kill credit counter
+~~~~~~~~~~~~~~~~~~~
+
+``fpk_kill_merge`` keeps the count of kill credits in a 5-bit register. The
+two ``kill_credit`` bits are registered at the port, and the count adds them
+one edge later. The sum of the count and the registered credits is first
+limited to 16, and the kills that the same edge loads into the kill-out
+register are then taken off. We subtract the kills last because they reach
+the front end only after the edge, so the front end cannot have returned
+their credits yet. A sum above 16 raises ``credit_drop`` for that cycle, and
+``fpk_regs`` sets the ``CREDIT_EXCESS`` flip-flop, which runs on ``clk``, at
+the same edge. The kill budget of a cycle still comes from the count
+register alone, so the merge walk and the kill path are those of release
+1.0.
+
+The flag's clear is the ``CONTROL`` write seen from ``clk``, taken only in
+the cycle that ends with the ``reg_clk`` edge of that write, as for the
+counters' clear. A drop at that edge wins over the clear. The count and the
+flag are reset by the pin and by the reset pipeline (see Reset), and the
+Interface document gives the cycles after reset in which a credit is
+dropped without a report.
+
+Release 1.0 adds the credits and takes off the kills in one sum, without a
+limit, so its count can read 17 or 18.
+
 Memories
 --------
 
@@ -605,9 +634,9 @@ edge *r* the first at which it is sampled 1 again. Cycle *n* ends with edge
    * - ``kill_valid``, ``vd_valid``
      - 0 from cycle *a* + 1
      - 0 until traffic returns
-   * - Kill credits held (``STATUS[4:0]``)
-     - 16, and credits returned during reset are ignored
-     - counts credits returned from edge *r* + 1
+   * - Kill credits held (``STATUS[4:0]``) and ``CREDIT_EXCESS``
+     - 16 and 0, and credits returned during reset are ignored
+     - as the Interface document states under Reset
    * - ``reg_phase``
      - 1 from cycle *a* + 2
      - 1 up to cycle *r* + 1, then 0 in *r* + 2, 1 in *r* + 3 and so on
@@ -1096,6 +1125,10 @@ the layouts of ``slice-signoff-6`` and ``top-route-15``.
    * - Longest top chain
      - 2,014 flip-flops (14 chains, the other two 2,013)
 
+These are the chains of release 1.0. Release 1.1 adds the flip-flop of
+``CREDIT_EXCESS`` to one of the two shorter top chains (Integration notes,
+Scan).
+
 Model checking
 --------------
 
@@ -1157,6 +1190,10 @@ from that RTL. A later change to ``rtl/`` needs a reason from a report, a
 review or a failing test, which its commit message gives, and a finding in
 the Design review document when it changes the architecture.
 
+Release 1.1 leaves ``rtl/`` as frozen. Its change is a patch in ``eco/``,
+which make applies to a copy in ``build/``, and the Design review document
+lists the findings on its plan under Release 1.1 review.
+
 Verification
 ------------
 
@@ -1190,6 +1227,31 @@ written from the Interface document. Each run is selected by ``+test=NAME``.
      - Every register, write and read in either order, address and data in different cycles, undefined addresses
    * - ``random``
      - Random traffic with every stall, and tile starts in either buffer and lane that do not wait for writebacks
+
+Release 1.1 adds the runs below. They come with its patch to the bench and
+the reference model, and had not been run when this was written. The
+bench's check of the front end's kill buffer allows the overrun described
+in the Interface document under Excess credits in ``credit_excess_late``
+only. The ``registers`` run then reads ``ID`` as 0x4650_4B02 and covers
+``CONTROL[2]`` and ``STATUS[8]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus
+   * - ``credit_excess_full``
+     - One and two credits returned at a full pool
+   * - ``credit_excess_pair``
+     - Two credits returned in one cycle at a count of 15
+   * - ``credit_excess_kills``
+     - An excess credit at an edge that sends one kill, and at one that sends two
+   * - ``credit_excess_late``
+     - An extra credit returned while kills are outstanding, kills up to the overrun that it allows, then every credit returned until the count would pass 16
+   * - ``credit_excess_clear``
+     - Clears of ``CREDIT_EXCESS`` with 0x5 while the counters run, and a clear at the edge of a drop
+   * - ``credit_after_reset``
+     - A credit returned in the first and in the second cycle after each reset, in mid-traffic
 
 The workload run prints three lines that the specification's limits read.
 
