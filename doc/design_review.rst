@@ -167,7 +167,7 @@ or an assertion, before anything was changed.
 Release 1.1 review
 ------------------
 
-Release 1.1 limits the kill credit count at 16 and reports an excess credit
+Release 1.1 limits the kill credit count to 16 and reports an excess credit
 in ``STATUS``, as a functional ECO on the routed top of release 1.0. Its plan
 was reviewed in one round, against the requirements, the plan and the
 released design, by a reading that had no part in the plan. It showed four

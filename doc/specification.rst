@@ -598,8 +598,8 @@ Reset
 There is one reset, ``rst_n``, for both clocks. It is synchronous to
 ``clk``, active low and held for at least two core cycles. Neither clock's
 logic can be reset alone. A reset of the block always resets the register
-file too, so ``CONTROL``, ``SCRATCH`` and the counters return to their reset
-values with the pixel pipeline. Flip-flops have no asynchronous reset,
+file too, so ``CONTROL``, ``SCRATCH``, the counters and ``CREDIT_EXCESS``
+return to their reset values with the pixel pipeline. Flip-flops have no asynchronous reset,
 because no scan flip-flop of the kit has one.
 
 ``rst_n`` is registered at the west edge. That register feeds a second one
@@ -609,7 +609,8 @@ the ports must react at once:
 
 * the gating of ``qin_ready`` and ``wb_ready``, which is combinational, and their ready registers,
 * the ``kill_valid`` and ``vd_valid`` output registers,
-* the AXI4-Lite channel registers, which hold the slave's ready and valid outputs.
+* the AXI4-Lite channel registers, which hold the slave's ready and valid outputs,
+* the kill credit count, the register of ``kill_credit`` and ``CREDIT_EXCESS``, so that credits returned during reset are dropped without a report.
 
 The phase register is set to 1 for as long as the west register holds the
 reset. The gate is then open in every cycle of a reset and ``reg_clk``
