@@ -21,8 +21,9 @@ Release 1.1
 -----------
 
 Release 1.1 is an ECO on the routed top of release 1.0. It keeps the kill
-credit count at or below 16 and reports an excess credit in ``STATUS[8]`` (Release
-notes, Release 1.1). For the parent design it changes the following.
+credit count at or below 16 and reports an excess credit in ``STATUS[8]``
+(Release notes, Release 1.1). For the parent design it changes the
+following.
 
 .. list-table::
    :header-rows: 1
