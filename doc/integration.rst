@@ -420,8 +420,10 @@ simulation passed through all 16 chains of the routed netlist of
 ``top-route-17``, in the own checks of the release run.
 
 The table gives the chains of release 1.0. In release 1.1 the flip-flop of
-``CREDIT_EXCESS`` is stitched into one of the two shorter chains, which
-gives @@CHAIN@@. The shift cycles per load therefore stay at 2,014.
+``CREDIT_EXCESS`` is stitched into chain 0, one of the two shorter chains,
+between ``u_quad_dist.lane_quad[10]`` and ``lane_quad[13]``. Chain 0 then
+holds 2,014 flip-flops like fourteen of the others, and no longer inverts.
+The shift cycles per load therefore stay at 2,014.
 
 Power
 -----

@@ -80,11 +80,13 @@ every view of the slice are those of release 1.0.
 Results of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The bench runs of release 1.1 (Design review, Release 1.1 review), the ECO
-on the layout and the sign-off of ``fpk_top_eco`` had not been run when
-these notes were written.
-
-@@ECO_FIGURES@@
+The ECO adds 42 gates and the ``CREDIT_EXCESS`` flip-flop, removes no cell,
+moves no start cell and routes 90 nets again (the ECO's record in
+``runs/``). On extracted wires the kill merge keeps +11.8 ps of setup slack
+at the slow corner (release 1.0: +12.4 ps), the new logic keeps at least
++64.6 ps, and hold stays at +14.3 ps at the fast corner, also in flat
+timing across the slices. The sign-off of ``fpk_top_eco`` and the release
+run are given in the README.
 
 Release 1.0
 -----------
