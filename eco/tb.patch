@@ -171,7 +171,7 @@ Release 1.1 testbench: a credit count and CREDIT_EXCESS model, ID 0x4650_4B02, a
        r_wait.push_back(entry);
        read_active = 0;
      end
-@@ -1002,6 +1024,44 @@
+@@ -1002,6 +1024,46 @@
      end
    endfunction
  
@@ -197,8 +197,10 @@ Release 1.1 testbench: a credit count and CREDIT_EXCESS model, ID 0x4650_4B02, a
 +      return;
 +    end
 +
-+    if (kills > credit_count)
++    if (kills > credit_count) begin
 +      fail($sformatf("kill-out: %0d kills at one edge with %0d credits held", kills, credit_count));
++      kills = credit_count;
++    end
 +    clear = axi_bvalid === 1'b1 && b_wait.size() > 0 && !b_wait[0].seen && b_wait[0].op.addr[11:2] == 10'd2 &&
 +            b_wait[0].op.strb[0] && b_wait[0].op.data[2];
 +    if (total > CREDITS) begin
@@ -216,7 +218,7 @@ Release 1.1 testbench: a credit count and CREDIT_EXCESS model, ID 0x4650_4B02, a
    // ---------------------------------------------------------------------
    // Output checks
  
-@@ -1049,11 +1109,14 @@
+@@ -1049,11 +1111,14 @@
        kills_since_reset++;
        if (counters_run) counted_kills++;
        last_progress = now;
@@ -234,7 +236,7 @@ Release 1.1 testbench: a credit count and CREDIT_EXCESS model, ID 0x4650_4B02, a
        owe_credit();
        match_kill(kill, lane);
      end
-@@ -1211,12 +1274,12 @@
+@@ -1211,12 +1276,12 @@
          writeback_presented = 2'b00;
        end
        block_credits += credits_this_cycle;
@@ -248,7 +250,7 @@ Release 1.1 testbench: a credit count and CREDIT_EXCESS model, ID 0x4650_4B02, a
      sample_axi();
      // reg_clk follows clk until the reset has passed the reset pipeline
      if (rst_n == 1'b1 && !in_reset && now >= release_cycle + 8 && reg_phase === last_reg_phase)
-@@ -1228,9 +1291,6 @@
+@@ -1228,9 +1293,6 @@
      history_quads[now % 256] = counted_quads;
      history_kills[now % 256] = counted_kills;
      history_verdicts[now % 256] = counted_verdicts;
@@ -258,7 +260,7 @@ Release 1.1 testbench: a credit count and CREDIT_EXCESS model, ID 0x4650_4B02, a
      if (now % 64 == 0) check_held_writebacks();
      if (now > RUN_LIMIT) begin
        fail($sformatf("watchdog: run longer than %0d cycles", RUN_LIMIT));
-@@ -1423,7 +1483,6 @@
+@@ -1423,7 +1485,6 @@
      if (kill_latency_max > 9) fail($sformatf("workload: kill latency %0d above 9 cycles", kill_latency_max));
      if (verdict_latency_max > 6) fail($sformatf("workload: verdict latency %0d above 6 cycles", verdict_latency_max));
      if (kills_required_seen < 1000) fail($sformatf("workload: only %0d kills", kills_required_seen));
@@ -266,7 +268,7 @@ Release 1.1 testbench: a credit count and CREDIT_EXCESS model, ID 0x4650_4B02, a
    endtask
  
    function automatic bit [3:0] varied_coverage(int step);
-@@ -1534,7 +1593,6 @@
+@@ -1534,7 +1595,6 @@
      end
      settle();
      partial_first_write();
@@ -274,7 +276,7 @@ Release 1.1 testbench: a credit count and CREDIT_EXCESS model, ID 0x4650_4B02, a
    endtask
  
    // A quad A owns all four pixels of L in buffer 0 and stays outstanding
-@@ -1762,7 +1820,6 @@
+@@ -1762,7 +1822,6 @@
      end
      settle();
      other_buffer_kept();
@@ -282,7 +284,7 @@ Release 1.1 testbench: a credit count and CREDIT_EXCESS model, ID 0x4650_4B02, a
    endtask
  
    // A tile start leaves the other buffer alone. In every slice, P owns all
-@@ -1835,7 +1892,6 @@
+@@ -1835,7 +1894,6 @@
        end
        tick();
      end
@@ -290,7 +292,7 @@ Release 1.1 testbench: a credit count and CREDIT_EXCESS model, ID 0x4650_4B02, a
    endtask
  
    // Verdict masks at every entry of every table, with the entry old and not
-@@ -1971,7 +2027,6 @@
+@@ -1971,7 +2029,6 @@
  
      for (int pair = 0; pair < 4; pair++) sweep_full_tables(2 * pair, 1'(pair));
      old_tile_verdicts();
@@ -298,7 +300,7 @@ Release 1.1 testbench: a credit count and CREDIT_EXCESS model, ID 0x4650_4B02, a
    endtask
  
    // Quad A of tile 0 in buffer 0 owns pixel 0 of L. After a short tile 1 in
-@@ -2248,7 +2303,6 @@
+@@ -2248,7 +2305,6 @@
        if (count < 2 * (stop - start))
          fail($sformatf("uneven_kills part %0d: %0d quads in %0d cycles, below 2 per cycle", part, count, stop - start));
      end
@@ -306,7 +308,7 @@ Release 1.1 testbench: a credit count and CREDIT_EXCESS model, ID 0x4650_4B02, a
    endtask
  
    // A victim's writeback at a set distance from the quad that kills it.
-@@ -2352,7 +2406,6 @@
+@@ -2352,7 +2408,6 @@
      end
  
      meet_every_slice();
@@ -314,7 +316,7 @@ Release 1.1 testbench: a credit count and CREDIT_EXCESS model, ID 0x4650_4B02, a
    endtask
  
    // In every slice, two lanes at a time: the writeback of an older quad at a
-@@ -2419,7 +2472,8 @@
+@@ -2419,7 +2474,8 @@
      credit_hold = 0;
    endtask
  
@@ -324,7 +326,7 @@ Release 1.1 testbench: a credit count and CREDIT_EXCESS model, ID 0x4650_4B02, a
      // stalls that leave kills, verdicts and AXI responses inside the block
      credit_hold = 1;
      verdict_stall_left = 60;
-@@ -2442,6 +2496,10 @@
+@@ -2442,6 +2498,10 @@
      b_stall_left = 0;
      r_stall_left = 0;
  
@@ -335,7 +337,7 @@ Release 1.1 testbench: a credit count and CREDIT_EXCESS model, ID 0x4650_4B02, a
      // accesses in the first cycle in which each port takes them
      void'(push_quad(1, 2, 0, 4'hF));
      schedule_stray_writeback(5'd9, 5'd9, 1, 11'd77, now);
-@@ -2489,7 +2547,6 @@
+@@ -2489,7 +2549,6 @@
      void'(push_quad(0, 0, 0, 4'hF));
      push_kill_pairs(16, 20);
      settle();
@@ -343,7 +345,7 @@ Release 1.1 testbench: a credit count and CREDIT_EXCESS model, ID 0x4650_4B02, a
    endtask
  
    // Resets of exactly two cycles, started at ten offsets into a busy period
-@@ -2665,7 +2722,6 @@
+@@ -2665,7 +2724,6 @@
  
      credit_pool();
      backlog_every_slice();
@@ -351,7 +353,7 @@ Release 1.1 testbench: a credit count and CREDIT_EXCESS model, ID 0x4650_4B02, a
    endtask
  
    // The 16 credits are one pool for the front end's one kill buffer, and a
-@@ -2913,6 +2969,16 @@
+@@ -2913,6 +2971,16 @@
      settle();
      read_all_registers();
  
@@ -368,7 +370,7 @@ Release 1.1 testbench: a credit count and CREDIT_EXCESS model, ID 0x4650_4B02, a
      // B and R held back by their readies
      b_stall_percent = 50;
      r_stall_percent = 50;
-@@ -2923,7 +2989,284 @@
+@@ -2923,7 +2991,307 @@
        axi_read(12'(4 * random_below(9)));
      end
      wait_axi_idle();
@@ -573,10 +575,12 @@ Release 1.1 testbench: a credit count and CREDIT_EXCESS model, ID 0x4650_4B02, a
 +    wait_credits_back();
 +  endtask
 +
-+  // The clear alone while the counters run, a clear that does not write
-+  // byte 0, the clear that also stops the counters, and clears that meet
++  // The clear alone while the counters run, CONTROL writes without the
++  // clear, the clear that also stops the counters, and clears that meet
 +  // a dropped credit at their own edge and one edge later.
 +  task automatic credit_excess_clear();
++    longint write_edge;
++
 +    credit_run_setup();
 +    excess_credit(now + 1, 2'b01);
 +    tick(8);
@@ -588,11 +592,29 @@ Release 1.1 testbench: a credit count and CREDIT_EXCESS model, ID 0x4650_4B02, a
 +    settle();
 +    read_all_registers();
 +
++    // writes of bits 0 and 1 alone, and of bit 2 without byte 0
 +    excess_credit(now + 1, 2'b10);
 +    tick(8);
++    axi_write(12'h008, 32'h1);
++    axi_write(12'h008, 32'h3);
 +    axi_write(12'h008, 32'h5, 4'hE);
 +    wait_axi_idle();
 +    read_status(32'h0000_0110);
++
++    // A read taken at the edge that performs the clear still sees the flag.
++    axi_write(12'h008, 32'h5);
++    while (b_wait.size() == 0) tick();
++    write_edge = now + 1;
++    axi_read(12'h00C, 32'h0000_0110);
++    while (r_wait.size() == 0) tick();
++    if (r_wait[0].cycle != write_edge)
++      fail($sformatf("credit_excess_clear: STATUS read taken in cycle %0d, not at the clear's edge %0d", r_wait[0].cycle,
++                     write_edge));
++    wait_axi_idle();
++    read_status(32'h0000_0010);
++
++    excess_credit(now + 1, 2'b10);
++    tick(8);
 +
 +    axi_write(12'h008, 32'h4);
 +    wait_axi_idle();
@@ -626,19 +648,22 @@ Release 1.1 testbench: a credit count and CREDIT_EXCESS model, ID 0x4650_4B02, a
 +    read_status(32'h0000_0010);
 +  endtask
 +
-+  // Resets in mid-traffic with the flag set, and credits in the first and
-+  // second cycles after them. The first cycle's are lost to the reset and
-+  // not reported, the second cycle's are excess at a full pool.
++  // Resets in mid-traffic, some with the flag set, and credits in the
++  // first and second cycles after them. The first cycle's are lost to the
++  // reset and not reported, the second cycle's are excess at a full pool.
 +  task automatic credit_after_reset();
-+    bit [1:0] first[3] = '{2'b11, 2'b00, 2'b10};
-+    bit [1:0] second[3] = '{2'b00, 2'b01, 2'b11};
++    bit       flagged[4] = '{0, 0, 1, 1};
++    bit [1:0] first[4] = '{2'b11, 2'b00, 2'b01, 2'b10};
++    bit [1:0] second[4] = '{2'b00, 2'b01, 2'b00, 2'b11};
 +
 +    credit_run_setup();
 +    foreach (first[i]) begin
 +      longint first_cycle;
-+      excess_credit(now + 1, 2'b11);
-+      tick(8);
-+      read_status(32'h0000_0110);
++      if (flagged[i]) begin
++        excess_credit(now + 1, 2'b11);
++        tick(8);
++        read_status(32'h0000_0110);
++      end
 +      auto_writeback_min = 10;
 +      auto_writeback_max = 30;
 +      reset_mid_traffic(2 + i % 2, 1'(i % 2), $sformatf("credit_after_reset %0d", i), first[i], second[i]);
@@ -654,7 +679,7 @@ Release 1.1 testbench: a credit count and CREDIT_EXCESS model, ID 0x4650_4B02, a
    endtask
  
    // Random mix of every kind of traffic and stall. Odd seeds crowd a few
-@@ -2977,7 +3320,6 @@
+@@ -2977,7 +3345,6 @@
        tick();
      end
      credit_hold = 0;
@@ -662,7 +687,7 @@ Release 1.1 testbench: a credit count and CREDIT_EXCESS model, ID 0x4650_4B02, a
    endtask
  
    // ---------------------------------------------------------------------
-@@ -2990,24 +3332,48 @@
+@@ -2990,24 +3357,48 @@
      repeat (4) void'(random32());
      $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
      tick(1);
