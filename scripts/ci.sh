@@ -64,6 +64,11 @@ function_lane() {
   step function "signoff function fpk_top" \
     signoff run signoff/fpk_top.toml -j "${function_threads}" --only lock,design,bench,coverage,mutants \
     --out build/signoff/ci-top-function
+
+  # Release 1.1, the same checks on the patched sources
+  step function "signoff function fpk_top_eco" \
+    signoff run signoff/fpk_top_eco.toml -j "${function_threads}" --only lock,design,bench,coverage,mutants \
+    --out build/signoff/ci-top-eco-function
 }
 
 # Layout lane
@@ -83,6 +88,7 @@ layout_lane() {
     signoff run signoff/fpk_slice.toml -j "${layout_threads}" --early build/fpk_slice/place/placed.def \
     --out build/signoff/ci-slice-early
   step layout "top synthesis on the slice's views" "${make[@]}" views-slice synth-top
+  step layout "release 1.1 top synthesis" "${make[@]}" synth-eco
   step layout "signoff early fpk_top" \
     signoff run signoff/fpk_top.toml -j "${layout_threads}" --early build/fpk_top/synth/fpk_top.v \
     --out build/signoff/ci-top-early
@@ -99,11 +105,22 @@ layout_lane() {
     signoff run signoff/fpk_slice.toml -j "${layout_threads}" --only coverage --out build/signoff/ci-slice-coverage
 }
 
+# Sources that both lanes read
+# Release 1.1's patched sources are made before the lanes start, because
+# the simulation lane signs them off and the layout lane synthesizes them.
+# This first make also sets up the kit.
+prepare_lane() {
+  step prepare "release 1.1 sources" make eco-sources
+}
+
 # A cancelled run stops both lanes
 trap 'trap - INT TERM; kill 0' INT TERM
 
-lanes=(function layout)
 declare -A status
+("prepare_lane") > "${log}/prepare.log" 2>&1
+status[prepare]=$?
+
+lanes=(function layout)
 if [ "${side_by_side}" -eq 1 ]; then
   declare -A pids
   for lane in "${lanes[@]}"; do
@@ -126,7 +143,7 @@ fi
 passed=0
 failed=0
 failures=()
-for lane in "${lanes[@]}"; do
+for lane in prepare "${lanes[@]}"; do
   echo
   cat "${log}/${lane}.log"
   touch "${log}/${lane}.steps"
