@@ -43,7 +43,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 23,
+    "seconds": 27,
     "plusargs": [
       "+test=workload",
       "+test=same_location",
@@ -52,15 +52,15 @@
       "+test=table_full",
       "+test=uneven_kills",
       "+test=kill_vs_verdict",
-      "+test=reset",
-      "+test=kill_credits",
-      "+test=registers",
+      "+test=reset,credit_after_reset",
+      "+test=kill_credits,credit_excess_full,credit_excess_pair,credit_excess_kills,credit_excess_late",
+      "+test=registers,credit_excess_clear",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/fpk_model.py",
+  "model": "build/fpk_top_eco/src/model/fpk_model.py",
   "macros": [
     "fakeregfile_64x64",
     "fpk_slice"
