@@ -2,7 +2,7 @@ Release 1.1 assertions: the CREDIT_EXCESS check takes the reset with the dropped
 
 --- a/rtl/fpk_regs.sv
 +++ b/rtl/fpk_regs.sv
-@@ -303,7 +303,11 @@
+@@ -319,7 +319,11 @@
      axi_rvalid & ~axi_rready |=> axi_rvalid);
    one_write_at_a_time: assert property (@(posedge reg_clk) disable iff (!checks_on || port_reset !== 1'b0)
      axi_bvalid |-> ~axi_awready & ~axi_wready);
