@@ -108,7 +108,6 @@ layout_lane() {
 # Sources that both lanes read
 # Release 1.1's patched sources are made before the lanes start, because
 # the simulation lane signs them off and the layout lane synthesizes them.
-# This first make also sets up the kit.
 prepare_lane() {
   step prepare "release 1.1 sources" make eco-sources
 }
