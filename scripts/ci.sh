@@ -61,11 +61,14 @@ function_lane() {
   fi
   step function "pytest" "${tests[@]}"
 
+  # Release 1.0's top keeps its bench runs. Its sources are frozen, and its
+  # coverage and mutants were signed off with release 1.0, so only the
+  # shipped top of release 1.1 takes them here, to keep within the time.
   step function "signoff function fpk_top" \
-    signoff run signoff/fpk_top.toml -j "${function_threads}" --only lock,design,bench,coverage,mutants \
+    signoff run signoff/fpk_top.toml -j "${function_threads}" --only lock,design,bench \
     --out build/signoff/ci-top-function
 
-  # Release 1.1, the same checks on the patched sources
+  # Release 1.1, the shipped top, on the patched sources
   step function "signoff function fpk_top_eco" \
     signoff run signoff/fpk_top_eco.toml -j "${function_threads}" --only lock,design,bench,coverage,mutants \
     --out build/signoff/ci-top-eco-function
@@ -92,6 +95,9 @@ layout_lane() {
   step layout "signoff early fpk_top" \
     signoff run signoff/fpk_top.toml -j "${layout_threads}" --early build/fpk_top/synth/fpk_top.v \
     --out build/signoff/ci-top-early
+  step layout "signoff early fpk_top_eco" \
+    signoff run signoff/fpk_top_eco.toml -j "${layout_threads}" --early build/fpk_top_eco/patched/fpk_top.v \
+    --out build/signoff/ci-top-eco-early
 
   # Withdrawn memory shape in RTL, netlists and DEFs
   step layout "withdrawn shape" "${make[@]}" check-withdrawn
