@@ -32,6 +32,9 @@ DIE = 0x000000
 STRAPS = (0x1e5bc6, 0xd0342c, 0x1f8f8f)
 PINS = {"north": 0x00838f, "west": 0xc2185b, "south": 0x5d4037, "east": 0x33691e}
 TEXT = 0x202020
+MARKS = ((0xffeb3b, 0xb00020), (0x00e5ff, 0x1a237e))
+# Marked cells are a few um across, so they are drawn as squares of this side
+MARK_UM = 3.0
 
 # Drawing order, lowest first
 ROWS_DEPTH, PARTITION_DEPTH, MACRO_DEPTH, STRAP_DEPTH, DIE_DEPTH, PIN_DEPTH, TEXT_DEPTH = range(7)
@@ -153,8 +156,9 @@ def transform(orientation, point):
 class Design:
     """The parts of a DEF that the floorplan picture shows."""
 
-    def __init__(self, path, sizes, strap_layers=(), last_section="NETS"):
+    def __init__(self, path, sizes, strap_layers=(), last_section="NETS", marks=()):
         self.name = ""
+        self.marked = []
         self.units = 1000
         self.die = None
         self.blocks = []
@@ -180,6 +184,15 @@ class Design:
                 point, orientation = placement(tokens)
                 if point is not None:
                     self.blocks.append((tokens[1], tokens[2], point, orientation))
+            elif section == "COMPONENTS" and tokens[0] == "-":
+                name = tokens[1].replace("\\", "")
+                for prefix, label in marks:
+                    if name.startswith(prefix):
+                        point, _ = placement(tokens)
+                        if point is None:
+                            raise InputError(f"{path}: marked cell {name} is not placed")
+                        self.marked.append((label, point))
+                        break
             elif section == "PINS" and tokens[0] == "-":
                 self.read_pin(tokens)
             elif section == "SPECIALNETS" and tokens[0] == "-":
@@ -398,12 +411,17 @@ def main():
     parser.add_argument("--strap-alpha", type=float, default=0.3, help="opacity of the strap lines, 0 to 1")
     parser.add_argument("--width", type=int, default=600, help="picture width in pixels")
     parser.add_argument("--font", type=int, default=1, choices=sorted(FONTS), help="KLayout default font size")
+    parser.add_argument("--mark", nargs=2, action="append", default=[], metavar=("PREFIX", "LABEL"),
+                        help="cells whose names start with PREFIX, drawn as squares under LABEL in the legend")
     parser.add_argument("--png", required=True)
     arguments = parser.parse_args()
 
     sizes = read_sizes(arguments.lef)
     strap_layers = [name for name in arguments.straps.split(",") if name]
-    design = Design(arguments.def_path, sizes, strap_layers)
+    design = Design(arguments.def_path, sizes, strap_layers, marks=arguments.mark)
+    for prefix, label in arguments.mark:
+        if not any(mark_label == label for mark_label, _ in design.marked):
+            raise InputError(f"{arguments.def_path}: no cell name starts with {prefix}")
     partitions = {}
     for path in arguments.partition_def:
         inner = Design(path, sizes, last_section="PINS")
@@ -464,7 +482,18 @@ def main():
         picture.tick(picture.layer(f"{edge} pins", PIN_DEPTH, PINS[edge], PINS[edge]), pin, edge)
         pin_count[edge] += 1
 
+    # Marked cells
+    mark_count = Counter()
+    half = round(MARK_UM * design.units / 2)
+    labels = [label for _, label in arguments.mark]
+    for label, (x, y) in design.marked:
+        layer = picture.layer(label, PIN_DEPTH, *MARKS[labels.index(label) % len(MARKS)])
+        picture.add(layer, db.Box(x - half, y - half, x + half, y + half))
+        mark_count[label] += 1
+
     # Legend
+    for label, count in sorted(mark_count.items()):
+        picture.entry(picture.layer(label, PIN_DEPTH, *MARKS[labels.index(label) % len(MARKS)]), f"{label} ({count})")
     for master, count in sorted(partition_count.items()):
         picture.entry(partition_layer, f"{master} ({count})")
     for master, count in sorted(macro_count.items()):

@@ -19,3 +19,15 @@ doc/images/fpk_top.png: $(TOP)/final/fpk_top.def $(SLICE)/final/fpk_slice.def $(
 		--straps M8,M9 --strap-alpha 0.3 --width 1200 --font 2 --png $@
 
 pictures: doc/images/fpk_slice.png doc/images/fpk_top.png
+
+# The shipped top of release 1.1, with the cells of its ECO marked
+doc/images/fpk_top_eco.png: $(ECO)/final/fpk_top.def $(SLICE)/final/fpk_slice.def $(SLICE_VIEWS)/fpk_slice.lef \
+		scripts/floorplan_picture.py
+	$(PICTURE) $< --lef $(SLICE_VIEWS)/fpk_slice.lef $(addprefix --lef ,$(MACRO_LEFS)) \
+		--partition-def $(SLICE)/final/fpk_slice.def \
+		--straps M8,M9 --strap-alpha 0.3 --width 1200 --font 2 \
+		--mark eco_ "gates of the release 1.1 ECO" --mark u_regs.credit_excess "CREDIT_EXCESS flip-flop" --png $@
+
+pictures-eco: doc/images/fpk_top_eco.png
+
+.PHONY: pictures-eco
