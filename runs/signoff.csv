@@ -29,3 +29,18 @@ fpk_top,setup_slack_ns,0.027334
 fpk_top,synth_cells,11680
 fpk_top,timed_endpoints,13036
 fpk_top,wire_length_um,247508
+fpk_top_eco,bench_kill_latency_max,7
+fpk_top_eco,bench_sustained_quads_per_cycle,2
+fpk_top_eco,bench_verdict_latency_max,4
+fpk_top_eco,cell_area_um2,2571.97
+fpk_top_eco,core_area_um2,111464
+fpk_top_eco,die_area_um2,112952
+fpk_top_eco,excepted_endpoints,0
+fpk_top_eco,exceptions,3
+fpk_top_eco,hold_slack_ns,0.013445
+fpk_top_eco,period_ns,1.176
+fpk_top_eco,power_mw,259.417
+fpk_top_eco,setup_slack_ns,0.026248
+fpk_top_eco,synth_cells,12157
+fpk_top_eco,timed_endpoints,13041
+fpk_top_eco,wire_length_um,249521
