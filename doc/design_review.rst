@@ -176,7 +176,11 @@ checked against the released RTL before the plan was changed as below.
 
 The bench runs named here come with release 1.1's patch to the bench, and
 the layout checks are those of the ECO's sign-off configuration
-``fpk_top_eco``. None of them had been run when this table was written.
+``fpk_top_eco``. Each bench run failed on the release 1.0 RTL where release
+1.0 differs (``runs/eco-bench.rst``), and all of them passed in the
+sign-off of the ECO'd top, together with its ``lock``, ``frozen`` and
+``goals`` checks, flat timing and the scan shift simulation
+(``runs/fpk_top-eco.rst``, README).
 
 .. list-table::
    :header-rows: 1

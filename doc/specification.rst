@@ -982,6 +982,11 @@ filler cells and the macros are not counted):
      - 242,431 (sign-off's ``all_levels_cells``)
      - 292,711
 
+Release 1.1's ECO adds 43 cells to the top, which then holds 19,802 of its
+own in the final layout (292,754 in all), and the patched top synthesizes to
+12,157 cells, because it keeps release 1.0's next credit count and read data
+as nets of their own (``top-eco-signoff-1``).
+
 The slice accounts for nearly all of the difference, because it is counted
 eight times. Its estimate rested on about 19,200 cells at synthesis, 4,200
 flip-flops and 15,000 others. The in-flight table is what the estimate

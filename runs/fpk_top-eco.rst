@@ -129,6 +129,17 @@ The kill merge loses 0.6 ps, because the kill-out register's next value now
 also drives the new count logic. The new logic's own paths keep more than
 60 ps.
 
+One port-to-port path moves in flat timing without a change of its own.
+The ECO adds a register on ``clk``, so the register at the mean clock
+arrival, from which the port budgets count, is now
+``u_wb_order.stage2_tag[11]`` in place of ``stage2_tag[18]``. The path from
+``rst_n`` to ``qin_ready`` has 7.5 ps of setup slack at the slow corner in
+flat timing (release 1.0: 23.3 ps), and 23.2 ps in the routed timing of the
+top on the slice views (release 1.0: 23.3 ps). Its cells and wires are
+those of release 1.0. The flat run reads that reference register's clock
+arrival with the slices' own netlists and parasitics, and we have not
+traced why it moves the budget by 15.7 ps there.
+
 Scan
 ----
 
