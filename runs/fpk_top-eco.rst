@@ -136,9 +136,13 @@ arrival, from which the port budgets count, is now
 ``rst_n`` to ``qin_ready`` has 7.5 ps of setup slack at the slow corner in
 flat timing (release 1.0: 23.3 ps), and 23.2 ps in the routed timing of the
 top on the slice views (release 1.0: 23.3 ps). Its cells and wires are
-those of release 1.0. The flat run reads that reference register's clock
-arrival with the slices' own netlists and parasitics, and we have not
-traced why it moves the budget by 15.7 ps there.
+those of release 1.0, and the reference register's arrival is the same in
+both runs. In the flat session the net of the input buffer ``input138``,
+which drives the path's AND gate, reads 14.5 fF against 7.7 fF in the
+timing on the slice views, with the same extracted wire of 6.1 fF in both
+SPEF files, and the path arrives 15.8 ps later. We have not traced where
+the flat session takes the extra load from. The net is not one that the
+ECO touched.
 
 Scan
 ----
