@@ -182,7 +182,7 @@ xprop-eco: eco-sources
 	@printf '%s\n' $(ECO_XPROP_SOURCES) > $(ECO_XPROP)/xprop.f
 	@$(OWN_MAKE) xprop-run XPROP_RUN_LIST=$(ECO_XPROP)/xprop.f XPROP_RUN_LOG=$(ECO_XPROP)/xprop.log
 
-check-floorplan-eco: check-floorplan-cases $(KIT_MK)
+check-floorplan-eco: check-floorplan-cases $(KIT_MK) $(BUILD)/fpk_slice/check/fpk_slice.def
 	$(PYTHON) scripts/check_floorplan.py fpk_slice --def $(BUILD)/fpk_slice/check/fpk_slice.def \
 		--lef $(CHECK_LEFS.fpk_slice)
 	$(PYTHON) scripts/check_floorplan.py fpk_top --def $(ECO)/final/fpk_top.def --lef $(CHECK_LEFS.fpk_top)
