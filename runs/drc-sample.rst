@@ -149,6 +149,75 @@ and seed 1383 on 4 cores, with the command above (``-j`` as stated).
 795 of the top's 1,161 windows (68%) have been checked at least once, all
 of them clean. The other 366 windows have not been checked by any draw.
 
+Top of release 1.1
+------------------
+
+The ECO changes the top's layout only in the windows that hold a new cell
+or a wire of a net that it routed. ``scripts/eco_windows.py`` lists them on
+the same grid, from the ECO's final DEF and its lists of new cells and
+routed nets::
+
+  python3 scripts/eco_windows.py --gds build/fpk_top_eco/final/fpk_top.gds --top fpk_top \
+      --def build/fpk_top_eco/final/fpk_top.def --cells build/fpk_top_eco/steps/cells_added.txt \
+      --nets build/fpk_top_eco/steps/nets_routed.txt build/fpk_top_eco/steps/nets_resized.txt
+
+That gives 195 windows: 19 hold new cells and 176 only rerouted wires,
+most of them along the nets that the new cells tap, which run from the
+kill merge in the north strip to the register file in the west column. The
+draws below ran on the ECO's GDS (``835e68f2…``, which the release 1.1 run
+rebuilt byte for byte), each on 233 windows, and passed with no marker
+outside the rules that stock blocks of the kit also break. Seed 0 is the
+draw of the record run ``top-eco-signoff-1``; seeds 1350 and 3576 were
+picked to reach most ECO windows and ran on 3 cores each beside it::
+
+  signoff run signoff/fpk_top_eco.toml --only drc --seed SEED -j 3 --out build/drc-sample/top-eco-SEED
+  python3 scripts/drc_windows.py --jobs 6 --gds build/fpk_top_eco/final/fpk_top.gds --top fpk_top \
+      --targets ECO_WINDOWS 0=build/signoff/fpk_top_eco 1350=build/drc-sample/top-eco-1350 \
+      3576=build/drc-sample/top-eco-3576
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - ECO windows checked
+     - ECO windows checked so far
+     - Markers in the stock blocks' rules
+     - Time
+   * - 0 (``top-eco-signoff-1``)
+     - 51
+     - 51
+     - 123,591
+     - 5,117 s
+   * - 1350
+     - 70
+     - 91
+     - 122,861
+     - 10,124 s
+   * - 3576
+     - 63
+     - 120
+     - 121,122
+     - 10,025 s
+
+120 of the 195 ECO windows have been checked, all clean, and 17 of the 19
+that hold new cells. ``drc_windows.py --targets`` fails on the other 75,
+which no draw has reached yet. Two of them hold new cells, (1,16) and
+(1,19), in the west column beside the read data register, and the others
+rerouted wires only. All 75 are::
+
+  (0,4) (0,5) (1,2) (1,6) (1,9) (1,10) (1,16) (1,19) (2,4) (2,6) (2,7) (2,8)
+  (2,15) (2,17) (2,18) (2,21) (2,23) (3,7) (3,8) (3,9) (3,10) (3,11) (3,14)
+  (4,6) (4,7) (4,8) (4,12) (4,15) (4,16) (4,17) (4,18) (4,19) (4,21) (5,8)
+  (5,9) (5,10) (5,15) (5,21) (5,22) (5,24) (6,11) (6,13) (6,17) (6,19)
+  (6,21) (6,22) (6,23) (7,15) (7,16) (7,17) (7,19) (7,20) (7,21) (8,16)
+  (8,17) (8,18) (9,15) (9,16) (9,18) (9,19) (9,20) (9,21) (9,22) (9,24)
+  (10,17) (10,18) (10,19) (10,20) (10,21) (10,22) (11,19) (11,24) (13,22)
+  (13,23) (14,24)
+
+Over the whole die the three draws checked 490 of the 1,161 windows of
+release 1.1's top. The draws of release 1.0's top above ran on release
+1.0's GDS; outside the ECO windows the two layouts are the same.
+
 What was not checked
 --------------------
 
