@@ -187,11 +187,16 @@ check-floorplan-eco: check-floorplan-cases $(KIT_MK) $(BUILD)/fpk_slice/check/fp
 		--lef $(CHECK_LEFS.fpk_slice)
 	$(PYTHON) scripts/check_floorplan.py fpk_top --def $(ECO)/final/fpk_top.def --lef $(CHECK_LEFS.fpk_top)
 
+# Release 1.0's top netlists of its views are written here too, because the
+# check expects every view of both levels and make views-eco writes only
+# the ECO's.
 check-withdrawn-eco:
 	$(MAKE) --no-print-directory check-withdrawn WITHDRAWN_SCOPE=release TOP=$(BUILD)/fpk_top \
-		TOP_RESULTS=$(BUILD)/fpk_top/results/asap7/fpk_top/base
+		TOP_RESULTS=$(BUILD)/fpk_top/results/asap7/fpk_top/base \
+		$(call level_netlists,$(BUILD)/fpk_top/views,fpk_top)
 	$(PYTHON) scripts/check_withdrawn.py $(ECO_NETLIST) $(ECO)/start/fpk_top.def $(ECO)/final/fpk_top.def \
-		$(ECO_RESULTS)/6_final.v $(ECO_STEPS)/2_place.def $(ECO_STEPS)/5_size.def
+		$(ECO_RESULTS)/6_final.v $(ECO_STEPS)/2_place.def $(ECO_STEPS)/5_size.def \
+		$(wildcard $(ECO)/views/netlists/*.v)
 
 own-checks-eco: eco-sources
 	$(ECO_MAKE) own-checks OWN_CHECK_TARGETS='$(ECO_OWN_CHECKS)'
