@@ -191,9 +191,10 @@ check-floorplan-eco: check-floorplan-cases $(KIT_MK) $(BUILD)/fpk_slice/check/fp
 # check expects every view of both levels and make views-eco writes only
 # the ECO's.
 check-withdrawn-eco:
-	$(MAKE) --no-print-directory check-withdrawn WITHDRAWN_SCOPE=release TOP=$(BUILD)/fpk_top \
-		TOP_RESULTS=$(BUILD)/fpk_top/results/asap7/fpk_top/base \
+	$(MAKE) --no-print-directory TOP=$(BUILD)/fpk_top TOP_RESULTS=$(BUILD)/fpk_top/results/asap7/fpk_top/base \
 		$(call level_netlists,$(BUILD)/fpk_top/views,fpk_top)
+	$(MAKE) --no-print-directory check-withdrawn WITHDRAWN_SCOPE=release TOP=$(BUILD)/fpk_top \
+		TOP_RESULTS=$(BUILD)/fpk_top/results/asap7/fpk_top/base
 	$(PYTHON) scripts/check_withdrawn.py $(ECO_NETLIST) $(ECO)/start/fpk_top.def $(ECO)/final/fpk_top.def \
 		$(ECO_RESULTS)/6_final.v $(ECO_STEPS)/2_place.def $(ECO_STEPS)/5_size.def \
 		$(wildcard $(ECO)/views/netlists/*.v)
