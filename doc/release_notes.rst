@@ -84,9 +84,11 @@ The ECO adds 42 gates and the ``CREDIT_EXCESS`` flip-flop, removes no cell,
 moves no start cell and routes 90 nets again (the ECO's record in
 ``runs/``). On extracted wires the kill merge keeps +11.8 ps of setup slack
 at the slow corner (release 1.0: +12.4 ps), the new logic keeps at least
-+64.6 ps, and hold stays at +14.3 ps at the fast corner, also in flat
-timing across the slices. The sign-off of ``fpk_top_eco`` and the release
-run are given in the README.
++64.6 ps, and hold stays at +14.3 ps at the fast corner, also in flat timing
+across the slices. Release 1.1 is commit 536c8d5, whose release run signed
+off ``fpk_slice`` and ``fpk_top_eco`` with the release bars and passed every
+step but the withdrawn-shape own check, which was fixed afterwards (README,
+Release 1.1).
 
 Release 1.0
 -----------

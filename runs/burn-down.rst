@@ -283,3 +283,90 @@ up to 864b0c2:
   levels. The README's open list says so.
 
 ``signoff/pending`` is empty, and ``signoff lock`` passes.
+
+Release 1.1 run
+---------------
+
+``make signoff RELEASE=1`` (8 threads) from a clean checkout of commit
+536c8d5, with ``build/`` empty, rebuilt release 1.0's layouts byte for byte,
+applied the ECO to the top, rebuilt the ECO's GDS and DEF byte for byte
+(``835e68f2``, ``37da656e``) and signed off ``fpk_slice`` and
+``fpk_top_eco`` with the release bars, comparing their figures with the
+committed record. It ended ``signoff: 10 passed, 1 failed in 121 min``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - Slice layout and views
+     - pass
+     - 221 s
+   * - Equivalence of the slice's synthesized and placed netlists with the RTL
+     - pass, both proved
+     - 35 s
+   * - Release 1.0 top layout
+     - pass
+     - 197 s
+   * - Release 1.1 ECO and routed timing
+     - pass
+     - 150 s
+   * - Hand-off views, the top's abstract equal to release 1.0's
+     - pass
+     - 102 s
+   * - Sign-off of ``fpk_slice`` with the release bars (``slice-signoff-10``)
+     - SIGNOFF PASS, 29 passed
+     - 1,580 s
+   * - The slice's power for the top
+     - 31.72 mW
+     - 0 s
+   * - Sign-off of ``fpk_top_eco`` with the release bars (``top-eco-signoff-2``)
+     - SIGNOFF PASS, 31 passed, ``frozen``, ``goals``, ``record`` 17 of 17, ``levels`` and ``lock`` passed
+     - 4,778 s
+   * - Workload figures on the RTL and both netlists of both levels
+     - 20 runs read, 0 misses
+     - 0 s
+   * - Flat timing, both modes, slow and fast
+     - 4 runs, 0 misses; +11.8 ps setup, +14.3 ps hold
+     - 46 s
+   * - Own checks
+     - six passed; the withdrawn-shape check failed
+     - about 190 s
+
+The withdrawn-shape check stopped with ``no file of the kind fpk_top views
+netlist``: it expects the view netlists of both levels, and ``make
+views-eco`` writes those of the ECO'd top only. Commits fcc1c82 and 43ed208
+have the check write release 1.0's top view netlists in a make of their own
+and read the ECO's as well. ``make own-checks-eco`` at 43ed208, in the same
+build folder, then passed all seven checks, the withdrawn-shape check
+reading 175 files of the stages and views and 8 files of the ECO. A whole
+clean run of 43ed208 has not been made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup, func SS
+     - Hold, FF
+     - Flat setup / hold
+     - Drop
+     - DRC, LVS
+     - ECO goals
+     - Verdict, release bars
+   * - ``fpk_slice``
+     - +31.3 ps
+     - +16.0 ps
+     -
+     - 0.31%
+     - pass, pass
+     -
+     - SIGNOFF PASS
+   * - ``fpk_top_eco``
+     - +26.2 ps
+     - +13.4 ps
+     - +11.8 / +14.3 ps
+     - 1.00%
+     - pass, pass
+     - 43 added, 0 moved, 90 nets
+     - SIGNOFF PASS

@@ -60,3 +60,5 @@ top-signoff-9,fpk_top,sign-off --release (make signoff RELEASE=1 at 9817cc1; SIG
 top-eco-1,fpk_top_eco,ECO on top-route-17 (whole cones: 154 gates in; 48 out; own routed timing; sign-off routing found 55 minimum-area faults on nets left with stubs),5.1,0.0,14.3,,55,
 top-eco-2,fpk_top_eco,ECO on top-route-17 (release 1.1 patch: 42 gates and one flip-flop in; none out; own routed timing; frozen 6 of 6; goals met),11.8,0.0,14.3,,0,
 top-eco-signoff-1,fpk_top_eco,sign-off with --record on top-eco-2 (SIGNOFF PASS; figures recorded),26.2,0.0,13.4,,0,
+slice-signoff-10,fpk_slice,sign-off --release (make signoff RELEASE=1 at 536c8d5; SIGNOFF PASS; record compared),31.3,0.0,16.0,,0,5579
+top-eco-signoff-2,fpk_top_eco,sign-off --release (make signoff RELEASE=1 at 536c8d5; SIGNOFF PASS; record compared; run 10 of 11 steps),26.2,0.0,13.4,,0,
