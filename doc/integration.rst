@@ -56,13 +56,15 @@ Interface document, under Excess credits, says what the block then does.
 The figures below are release 1.0's unless a row names release 1.1. On the
 layout of release 1.1 the flat timing across the slices gives +11.8 ps of
 setup slack at the slow corner and +14.3 ps of hold slack at the fast one
-(``make flat-timing-eco``). The port-to-port path from ``rst_n`` to ``qin_ready`` (see
-Reset below) has 7.5 ps of setup slack at the slow corner in release 1.1's
-flat timing, against 23.3 ps in release 1.0's, and more than 23.7 ps of
-hold slack at the fast one. Its cells and wires are those of release 1.0,
-and its setup slack in the timing on the slice views is 23.2 ps. The ECO's
-record in ``runs/`` says what differs between the two sessions. The parent
-should time this path with its own clock skew, as for release 1.0.
+(``make flat-timing-eco``). The port-to-port path from ``rst_n`` to
+``qin_ready`` (see Reset below) has 23.2 ps of setup slack at the slow
+corner in release 1.1's flat timing and in its timing on the slice views,
+against 23.3 ps in release 1.0, and more than 23.7 ps of hold slack at the
+fast one. Its cells and wires are those of release 1.0. An earlier figure
+of 7.5 ps came from a flat run on a first layout of the ECO, which put a
+third load on the reset input's buffer net and was not shipped (the ECO's
+record in ``runs/`` gives the trace). The parent should time this path
+with its own clock skew, as for release 1.0.
 
 Outline and pins
 ----------------

@@ -129,20 +129,60 @@ The kill merge loses 0.6 ps, because the kill-out register's next value now
 also drives the new count logic. The new logic's own paths keep more than
 60 ps.
 
-One port-to-port path moves in flat timing without a change of its own.
-The ECO adds a register on ``clk``, so the register at the mean clock
-arrival, from which the port budgets count, is now
-``u_wb_order.stage2_tag[11]`` in place of ``stage2_tag[18]``. The path from
-``rst_n`` to ``qin_ready`` has 7.5 ps of setup slack at the slow corner in
-flat timing (release 1.0: 23.3 ps), and 23.2 ps in the routed timing of the
-top on the slice views (release 1.0: 23.3 ps). Its cells and wires are
-those of release 1.0, and the reference register's arrival is the same in
-both runs. In the flat session the net of the input buffer ``input138``,
-which drives the path's AND gate, reads 14.5 fF against 7.7 fF in the
-timing on the slice views, with the same extracted wire of 6.1 fF in both
-SPEF files, and the path arrives 15.8 ps later. We have not traced where
-the flat session takes the extra load from. The net is not one that the
-ECO touched.
+Reset to ``qin_ready`` in flat timing
+-------------------------------------
+
+An earlier version of this record gave the path from ``rst_n`` to
+``qin_ready`` 7.5 ps of setup slack in flat timing, against 23.2 ps on the
+slice views, with 14.5 fF on the net of the reset input's buffer
+``input138`` (``net138``) in the flat session and 7.7 fF on the views.
+``make trace-nets`` (``scripts/net_trace.tcl``) reports the net's pins, its
+wire as read from the SPEF, the parasitic annotation and the worst path
+through the buffer in both sessions, at the slow corner in functional mode.
+Run on release 1.0's layout (``top-route-17``) and on release 1.1's from the
+release run of 536c8d5, all four sessions agree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Loads on ``net138``
+     - Wire / total (fF)
+     - Setup slack, ``rst_n`` to ``qin_ready``
+   * - Release 1.0, slice views
+     - ``remap3536/B``, ``rebuffer353/A``
+     - 6.11 / 7.07 to 7.67
+     - +23.3 ps
+   * - Release 1.0, flat
+     - same
+     - 6.11 / 7.07 to 7.67
+     - +23.3 ps
+   * - Release 1.1, slice views
+     - same
+     - 6.11 / 7.07 to 7.67
+     - +23.2 ps
+   * - Release 1.1, flat
+     - same
+     - 6.11 / 7.07 to 7.67
+     - +23.2 ps
+
+So the flat session reads nothing twice. The 7.5 ps came from a flat run on
+the ECO's first layout, the one that copied the changed registers' whole
+cones (see The cones). That layout's DEF lists a third load on
+``net138``, the copied reset gate ``eco_13097_`` (AND2x2, the reset input
+with ``u_clock_reset.reset_kill``), 72 um east of the buffer, which the
+path report shows as a fanout of 3 and 14.5 fF. The earlier record compared
+that run with the routed timing of the final layout. The final ECO keeps
+release 1.0's next-count net, adds no load to ``net138``, and no flat
+figure moves. The flat session leaves 552 drivers without parasitics, all
+outputs that drive nothing (unused read data bits of the register files and
+the carry outputs of full adders); the views session leaves the slices'
+eight.
+
+The 0.1 ps between the releases comes from the reference register of the
+port budgets: the ECO adds a register on ``clk``, so the register at the
+mean clock arrival is now ``u_wb_order.stage2_tag[11]`` in place of
+``stage2_tag[18]``.
 
 Scan
 ----

@@ -216,6 +216,25 @@ flat-timing: $(foreach run,$(FLAT_RUNS),$(TOP)/flat/$(run)/timing.rpt)
 	done
 	@$(PYTHON) scripts/slack_verdict.py $(foreach run,$(FLAT_RUNS),$(TOP)/flat/$(run)/summary.txt)
 
+# Load of named nets in the flat session and on the slice views, at the
+# slow corner in functional mode. The reset input's buffer drives the
+# path from rst_n to qin_ready.
+.PHONY: trace-nets
+
+TRACE_PINS ?= input138/Y
+trace_settings = TRACE_SESSION=$(1) TRACE_PINS='$(TRACE_PINS)' TRACE_CORNER=slow TRACE_OUT=$(abspath $(TOP)/trace) \
+	TRACE_SDC=$(abspath constraints/fpk_top.func.sdc) TRACE_TOP_SPEF=$(abspath $(TOP)/route/func_slow/routed.spef)
+
+trace-nets: $(TOP)/flat/func_slow/timing.rpt
+	@mkdir -p $(TOP)/trace
+	$(call layout-script,scripts/net_trace.tcl,$(TOP)/trace/flat.log,$(call trace_settings,flat) \
+		TRACE_LIBS='$(call flat_libs,slow)' TRACE_TOP_NETLIST=$(abspath $(TOP_RESULTS)/6_final.v) \
+		TRACE_SLICE_NETLIST=$(abspath $(SLICE_VIEWS)/fpk_slice.v) TRACE_SLICE_SPEF=$(abspath $(SLICE_VIEWS)/fpk_slice_slow.spef) \
+		TRACE_REFERENCES=$(abspath $(TOP)/route/func_slow/references.txt))
+	$(call layout-script,scripts/net_trace.tcl,$(TOP)/trace/views.log,$(call trace_settings,views) \
+		TRACE_LIBS='$(call top_corner_libs,slow)' TRACE_DB=$(abspath $(TOP_RESULTS)/6_final.odb))
+	@cat $(TOP)/trace/flat.txt $(TOP)/trace/views.txt
+
 # Bump feed points for sign-off
 # The [power] sources in the sign-off configuration are written by
 # bumps.py from the final DEF. This rule writes them again and fails when
