@@ -265,6 +265,9 @@ include flow/fpk_top/top.mk
 # Release 1.1, the ECO on the routed top
 include flow/fpk_top/eco.mk
 
+# Release 1.2, the register-file clock gates in the slice
+include lp/lp.mk
+
 # Floorplan and scan targets
 include scripts/checks.mk
 
