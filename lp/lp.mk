@@ -41,3 +41,67 @@ lp-designs:
 
 check-lp-designs:
 	$(PYTHON) scripts/lp_designs.py --check
+
+# Bench runs in the simulator
+# Every run of the new slice's design file runs on the patched sources of
+# release 1.2 and on those of release 1.1, with the bench's transfer trace
+# and the port trace bound into the top. The simulator checks the RTL's
+# assertions, the gated clock checks among them. A run passes when the
+# bench ends it with BENCH PASS.
+.PHONY: lp-bench lp-bench-eco lp-traces trace-compare-lp trace-compare-cases
+
+LP_BENCH := $(LP)/bench
+LP_SIM_MODELS := tb/models/ICGx1_ASAP7_75t_R.sv rtl/macros/fakeregfile_64x64.v
+LP_PERIOD_NS := 1.176
+
+# One word for each run, with @ for the spaces between its plusargs
+LP_RUN_PLUSARGS := $(shell $(PYTHON) -c "import json; \
+	print(' '.join(arg.replace(' ', '@') for arg in json.load(open('designs/fpk_slice_lp.json'))['bench']['plusargs']))")
+LP_RUNS := $(foreach index,$(shell seq 1 $(words $(LP_RUN_PLUSARGS))),run$(index))
+lp_run_plusargs = $(subst @, ,$(word $(patsubst run%,%,$(1)),$(LP_RUN_PLUSARGS)))
+
+# The simulator's file lists: a release's design, the models, its bench and
+# the port trace
+lp_sim_files = $(PYTHON) -c "import json, sys; design = json.load(open(sys.argv[1])); \
+	print('\n'.join(design['files'] + sys.argv[2:] + design['bench']['files']))" $(1) $(LP_SIM_MODELS) > $(2) && \
+	echo tb/fpk_port_trace.sv >> $(2)
+
+$(LP_BENCH)/lp.f: $(LP_SRC)/applied.txt designs/fpk_top_lp.json
+	@mkdir -p $(@D)
+	$(call lp_sim_files,designs/fpk_top_lp.json,$@)
+
+$(LP_BENCH)/eco.f: $(ECO_SRC)/applied.txt designs/fpk_top_eco.json
+	@mkdir -p $(@D)
+	$(call lp_sim_files,designs/fpk_top_eco.json,$@)
+
+$(LP_BENCH)/lp/%.log: $(LP_BENCH)/lp.f $(LP_SRC)/applied.txt tb/fpk_port_trace.sv
+	@mkdir -p $(@D)
+	$(call simulate,$<,fpk_tb,1,$@,$(call lp_run_plusargs,$*) +trace +port_trace +period_ns=$(LP_PERIOD_NS))
+	@grep -q '^BENCH PASS$$' $@ && ! grep -q 'BENCH FAIL' $@ || { mv $@ $@.failed; echo "$* failed: $@.failed"; exit 1; }
+
+$(LP_BENCH)/eco/%.log: $(LP_BENCH)/eco.f $(ECO_SRC)/applied.txt tb/fpk_port_trace.sv
+	@mkdir -p $(@D)
+	$(call simulate,$<,fpk_tb,1,$@,$(call lp_run_plusargs,$*) +trace +port_trace +period_ns=$(LP_PERIOD_NS))
+	@grep -q '^BENCH PASS$$' $@ && ! grep -q 'BENCH FAIL' $@ || { mv $@ $@.failed; echo "$* failed: $@.failed"; exit 1; }
+
+lp-bench: $(foreach run,$(LP_RUNS),$(LP_BENCH)/lp/$(run).log)
+	@for run in $(LP_RUNS); do echo "$$run $$(sed -n 's/^run \([^:]*\): \([0-9]* cycles\).*/\1, \2/p' $(LP_BENCH)/lp/$$run.log | head -1): BENCH PASS"; done
+
+lp-bench-eco: $(foreach run,$(LP_RUNS),$(LP_BENCH)/eco/$(run).log)
+
+# Cross-release check: the port traces of every run equal release 1.1's
+trace-compare-lp: trace-compare-cases lp-bench lp-bench-eco
+	$(PYTHON) scripts/trace_compare.py $(LP_BENCH)/eco $(LP_BENCH)/lp
+
+lp-traces: trace-compare-lp
+
+# The comparison must fail on a trace with one changed cycle first
+trace-compare-cases:
+	$(PYTHON) -m pytest -q tests/test_trace_compare.py
+
+# The sign-off's function checks of the new slice: the locked bench's runs
+# on the patched RTL, and their coverage
+.PHONY: lp-function
+
+lp-function: lp-sources
+	signoff run signoff/fpk_slice_lp.toml -j $(THREADS) --only lock,design,bench,coverage --out $(BUILD)/signoff/lp-function
