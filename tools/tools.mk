@@ -80,6 +80,15 @@ define simulate
 	@$(SIM_EXE) sim -f $(1) --top $(2) --seed $(3) $(5) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
 endef
 
+# Four-state simulation whose outcome is kept instead of judged, for runs
+# that may fail on purpose. The exit status goes to the log's .status file,
+# 0 for a clean run and 1 for an $$error or a failed assertion.
+#   $(1) file list, $(2) top module, $(3) seed, $(4) log, $(5) plusargs
+define simulate-outcome
+	@echo "simulation of $(2), seed $(3), log in $(4)"
+	@$(SIM_EXE) sim -f $(1) --top $(2) --seed $(3) $(5) > $(4) 2>&1; echo $$? > $(4).status
+endef
+
 # Equivalence with the RTL
 # The time-out stands behind the checker's own budget, so that a run that
 # hangs fails as well.
