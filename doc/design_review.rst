@@ -226,3 +226,37 @@ sign-off of the ECO'd top, together with its ``lock``, ``frozen`` and
      - Minor
      - The flag's flip-flop goes into one of the two shorter chains, so the shift cycles per load stay as in release 1.0.
      - Scan shift simulation through every chain of the ECO'd top, and the chain table of the Integration notes
+
+Release 1.2 review
+------------------
+
+Release 1.2 gates each register-file clock pin of the slice with the enable
+of its port, to save the macros' clock-pin power. Its plan was reviewed in
+one round, against the requirements, the plan and the released design, by
+readings that had no part in the plan. The rows below are the findings on
+the slice's RTL and its verification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LP-5
+     - The sign-off draws its mutants from the RTL and counts one as caught only when a bench run fails. A gate held shut loses reads or writes and is caught, but a gate held open changes no output, so it is proved equivalent or survives.
+     - Minor
+     - None in the design. A gate held open is seen by the gate assertions in the RTL and by the power goal, and a survivor of the sign-off's draw is proved and listed as before.
+     - ``make lp-mutants``: the read and write gates held shut fail the bench, and held open pass every run with release 1.1's port traces and fail only the gate assertions (``runs/lp-bench.rst``)
+   * - LP-6
+     - A register for the gates' enables would lengthen a slice chain and every top chain through it, which the frozen top cannot rebalance.
+     - Minor
+     - No flip-flop is added. The enables are the read and write enables that already drive ``ren_in`` and ``wen_in``. The cycle-for-cycle claim is made for functional mode.
+     - ``make trace-compare-lp`` (the port traces of all twelve runs equal release 1.1's, with ``test_mode`` at 0), the flip-flop count of the new slice's synthesis against release 1.0's (``runs/lp-bench.rst``)
+   * - LP-8
+     - Every gate is forced open in shift and in test mode, so an assertion that a gated clock pulses only with its enable fails there.
+     - Minor
+     - The assertions that a clock pulses only with its enable hold with ``test_mode`` at 0 only. Those that every read and write is clocked hold in every mode.
+     - ``make lp-owner-ram-test`` (random enables with ``test_mode`` at 0, at 1 and at 0 again: the assertions stay quiet, and each gated clock pulses exactly at the edges due), the twelve runs of ``make lp-bench`` with the assertions on

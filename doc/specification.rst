@@ -15,7 +15,10 @@ four ``fakeregfile_64x64`` macros, 32 in all, with the same 131,072 bits.
 
 This specification describes release 1.1. It differs from release 1.0 only
 in the kill credit counter, which keeps the count at or below 16 and reports
-a credit returned in excess (see Kill credit counter).
+a credit returned in excess (see Kill credit counter). Release 1.2 changes
+only the slice, which gates each register-file clock pin with the enable of
+its port to save power (see Register-file clock gates). Nothing seen at the
+ports or registers changes.
 
 The ports, fields, registers and the result of every collision are fixed in
 the Interface document. The slice's ports and fields are fixed in the Slice
@@ -417,14 +420,71 @@ bank is ``{buffer, index[6]}`` and the word address in the bank is
    * - Power
      - 2.0 mW assumed
 
-Both macro clocks are ``clk``. The kit's Verilog model of this macro has the
-wrong ports, so the project has its own model with the LEF's pins and the
-read-during-write result above.
+In releases 1.0 and 1.1 both macro clocks are ``clk``. Release 1.2 gates
+each of them (see Register-file clock gates). The kit's Verilog model of
+this macro has the wrong ports, so the project has its own model with the
+LEF's pins and the read-during-write result above. The model changes
+``rdata_out`` only at an ``rclk`` edge with ``ren_in`` at 1.
 
 The project's technology set-up makes a run-time copy of the kit's macro list
 without ``fakeregfile_128x64``. Synthesis and the layout read only that copy,
 so RTL that names the withdrawn shape fails synthesis, and no netlist or DEF
 can contain it.
+
+Register-file clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macro is charged its clock-pin energy at every edge of ``rclk`` and
+``wclk``, whatever its enables say, while with addresses spread evenly a
+slice reads and writes only about a quarter of a word per cycle across its
+four macros. In release 1.2 each of a slice's eight macro clock pins
+therefore has a clock gate of its own, an ``fpk_clock_gate`` in
+``fpk_owner_ram``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Drives
+     - Enable, the signal on the macro's enable pin
+   * - ``u_claim.g_bank[b].u_ram.u_read_gate``
+     - ``rclk`` of bank *b*
+     - ``read_enable`` (``ren_in``): ``head_valid`` and ``head_home``, with the head's bank equal to *b*
+   * - ``u_claim.g_bank[b].u_ram.u_write_gate``
+     - ``wclk`` of bank *b*
+     - ``write_enable`` (``wen_in``): ``stage_a_valid``, with stage A's bank select equal to *b*
+
+The enable pins stay connected as before, so the macro takes exactly the
+reads and writes of release 1.1 at the same edges. A gate's latch holds the
+enable while ``clk`` is high, as for every other gate, and its enable is
+timed against the gate's clock pin, which is earlier than the macro's. No
+flip-flop and no pipeline stage is added, so both latencies and the scan
+chains stay as they are. Both gates take ``test_mode`` on their test enable,
+so in shift and in test mode every macro is clocked at every edge.
+
+With ``rclk`` gated, a bank's ``rdata_out`` holds the word of the last read
+of that bank until the bank is read again. Stage B uses read data only in
+the cycle after a read of the bank that it selects. ``stage_a_valid`` is set
+only by a home quad leaving the intake, which enables the read of its bank
+at that edge, and ``stage_a_bank`` is registered from the same head at the
+same edge. Take quad N reading bank 2 at edge *e* and quad N+1 reading bank
+0 at edge *e* + 1. Between *e* and *e* + 1 stage B selects bank 2, which
+holds N's word. After *e* + 1 bank 2 still holds N's word, but stage B
+selects bank 0, whose data N+1's read has just loaded. If no quad leaves the
+intake at *e* + 1, ``stage_a_valid`` is 0 and stage B reads nothing. A head
+that waits (a full table, say) still enables its bank's read in each cycle,
+so the held data is never older than the last head of that bank. The write
+at the edge of a read goes on as before, and the forward of claim stage B
+covers it.
+
+Assertions in ``fpk_owner_ram`` check the gates in every simulation of the
+RTL, and synthesis ignores them. Outside shift and test mode the gated
+clock of each port pulses only at an edge whose enable is set, and at every
+edge whose enable is set the macro's clock pulses, so every read and write
+of the ungated design reaches the macro. The assertions count the edges of
+each gated clock and compare the count at each ``clk`` edge. A gate held
+open changes no output, which is why only these assertions (and the power
+figure) see it.
 
 Claim stage timing
 ~~~~~~~~~~~~~~~~~~
@@ -1258,6 +1318,12 @@ only. The ``registers`` run then reads ``ID`` as 0x4650_4B02 and covers
      - Clears of ``CREDIT_EXCESS`` with 0x5 while the counters run, and a clear at the edge of a drop
    * - ``credit_after_reset``
      - A credit returned in the first and in the second cycle after each reset, in mid-traffic
+
+Release 1.2 runs the same twelve runs as release 1.1 on the new slice, with
+the bench and the reference model unchanged. Its port traces must equal
+release 1.1's cycle for cycle in every run. A trace bound into the top prints
+every port's value at each ``clk`` edge for that comparison, because the
+bench's own trace shows only the transfers.
 
 The workload run prints three lines that the specification's limits read.
 

@@ -64,7 +64,7 @@ lp_run_plusargs = $(subst @, ,$(word $(patsubst run%,%,$(1)),$(LP_RUN_PLUSARGS))
 # the port trace
 lp_sim_files = $(PYTHON) -c "import json, sys; design = json.load(open(sys.argv[1])); \
 	print('\n'.join(design['files'] + sys.argv[2:] + design['bench']['files']))" $(1) $(LP_SIM_MODELS) > $(2) && \
-	echo tb/fpk_port_trace.sv >> $(2)
+	echo tests/fpk_port_trace.sv >> $(2)
 
 $(LP_BENCH)/lp.f: $(LP_SRC)/applied.txt designs/fpk_top_lp.json
 	@mkdir -p $(@D)
@@ -74,12 +74,12 @@ $(LP_BENCH)/eco.f: $(ECO_SRC)/applied.txt designs/fpk_top_eco.json
 	@mkdir -p $(@D)
 	$(call lp_sim_files,designs/fpk_top_eco.json,$@)
 
-$(LP_BENCH)/lp/%.log: $(LP_BENCH)/lp.f $(LP_SRC)/applied.txt tb/fpk_port_trace.sv
+$(LP_BENCH)/lp/%.log: $(LP_BENCH)/lp.f $(LP_SRC)/applied.txt tests/fpk_port_trace.sv
 	@mkdir -p $(@D)
 	$(call simulate,$<,fpk_tb,1,$@,$(call lp_run_plusargs,$*) +trace +port_trace +period_ns=$(LP_PERIOD_NS))
 	@grep -q '^BENCH PASS$$' $@ && ! grep -q 'BENCH FAIL' $@ || { mv $@ $@.failed; echo "$* failed: $@.failed"; exit 1; }
 
-$(LP_BENCH)/eco/%.log: $(LP_BENCH)/eco.f $(ECO_SRC)/applied.txt tb/fpk_port_trace.sv
+$(LP_BENCH)/eco/%.log: $(LP_BENCH)/eco.f $(ECO_SRC)/applied.txt tests/fpk_port_trace.sv
 	@mkdir -p $(@D)
 	$(call simulate,$<,fpk_tb,1,$@,$(call lp_run_plusargs,$*) +trace +port_trace +period_ns=$(LP_PERIOD_NS))
 	@grep -q '^BENCH PASS$$' $@ && ! grep -q 'BENCH FAIL' $@ || { mv $@ $@.failed; echo "$* failed: $@.failed"; exit 1; }
@@ -105,3 +105,50 @@ trace-compare-cases:
 
 lp-function: lp-sources
 	signoff run signoff/fpk_slice_lp.toml -j $(THREADS) --only lock,design,bench,coverage --out $(BUILD)/signoff/lp-function
+
+# Gate mutants
+# Each patch of tests/cases/lp_mutants holds one gate shut or open in a copy
+# of the patched sources, and every bench run goes through the simulator on
+# it. A gate held shut must fail the bench. A gate held open must change no
+# port trace and fail only the gated clock assertions.
+.PHONY: lp-mutants
+
+LP_MUTANTS := $(LP)/mutants
+LP_MUTANT_NAMES := $(sort $(basename $(notdir $(wildcard tests/cases/lp_mutants/*.patch))))
+
+$(LP_MUTANTS)/%/sim.f: tests/cases/lp_mutants/%.patch $(LP_SRC)/applied.txt $(LP_BENCH)/lp.f
+	rm -rf $(@D)
+	mkdir -p $(@D)/src
+	cp -r $(LP_SRC)/rtl $(@D)/src/
+	patch --batch --quiet -p1 -d $(@D)/src < $<
+	sed 's#^$(LP_SRC)/rtl/#$(@D)/src/rtl/#' $(LP_BENCH)/lp.f > $@
+
+define lp_mutant_runs
+$(LP_MUTANTS)/$(1)/%.log: $(LP_MUTANTS)/$(1)/sim.f
+	$$(call simulate-outcome,$$<,fpk_tb,1,$$@,$$(call lp_run_plusargs,$$*) +trace +port_trace +period_ns=$(LP_PERIOD_NS))
+endef
+$(foreach mutant,$(LP_MUTANT_NAMES),$(eval $(call lp_mutant_runs,$(mutant))))
+
+lp-mutants: lp-bench-eco $(foreach mutant,$(LP_MUTANT_NAMES),$(foreach run,$(LP_RUNS),$(LP_MUTANTS)/$(mutant)/$(run).log))
+	$(PYTHON) scripts/lp_mutants.py $(LP_MUTANTS) --reference $(LP_BENCH)/eco --design designs/fpk_slice_lp.json \
+		--names $(LP_MUTANT_NAMES)
+
+# Gated clocks of one bank in functional and in test mode, with the RTL's
+# gate assertions on. The held-open mutant must fail it first.
+.PHONY: lp-owner-ram-test
+
+LP_OWNER_RAM_TEST := $(LP)/owner_ram_test
+lp_owner_ram_files = printf '%s\n' $(LP_SRC)/rtl/fpk_clock_gate.sv $(LP_SRC)/rtl/fpk_check_enable.sv $(1) \
+	$(LP_SIM_MODELS) tests/owner_ram_gates_tb.sv > $(2)
+
+lp-owner-ram-test: $(LP_SRC)/applied.txt $(LP_MUTANTS)/read_gate_open/sim.f
+	@mkdir -p $(LP_OWNER_RAM_TEST)
+	@$(call lp_owner_ram_files,$(LP_MUTANTS)/read_gate_open/src/rtl/fpk_owner_ram.sv,$(LP_OWNER_RAM_TEST)/mutant.f)
+	$(call simulate-outcome,$(LP_OWNER_RAM_TEST)/mutant.f,owner_ram_gates_tb,1,$(LP_OWNER_RAM_TEST)/mutant.log)
+	@grep -q owner_ram_read_clock_only_when_enabled $(LP_OWNER_RAM_TEST)/mutant.log \
+		|| { echo "the test passed the read gate held open"; exit 1; }
+	@! grep -q '^0$$' $(LP_OWNER_RAM_TEST)/mutant.log.status
+	@$(call lp_owner_ram_files,$(LP_SRC)/rtl/fpk_owner_ram.sv,$(LP_OWNER_RAM_TEST)/gates.f)
+	$(call simulate,$(LP_OWNER_RAM_TEST)/gates.f,owner_ram_gates_tb,1,$(LP_OWNER_RAM_TEST)/gates.log)
+	@grep -E '^(functional|test) mode' $(LP_OWNER_RAM_TEST)/gates.log
+	@grep '^OWNER RAM GATES PASS$$' $(LP_OWNER_RAM_TEST)/gates.log
