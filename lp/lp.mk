@@ -123,9 +123,14 @@ $(LP_MUTANTS)/%/sim.f: tests/cases/lp_mutants/%.patch $(LP_SRC)/applied.txt $(LP
 	patch --batch --quiet -p1 -d $(@D)/src < $<
 	sed 's#^$(LP_SRC)/rtl/#$(@D)/src/rtl/#' $(LP_BENCH)/lp.f > $@
 
+# A gate assertion fails at nearly every edge of such a run, so the log
+# keeps only the first 40 lines that name the owner RAM.
 define lp_mutant_runs
 $(LP_MUTANTS)/$(1)/%.log: $(LP_MUTANTS)/$(1)/sim.f
-	$$(call simulate-outcome,$$<,fpk_tb,1,$$@,$$(call lp_run_plusargs,$$*) +trace +port_trace +period_ns=$(LP_PERIOD_NS))
+	$$(call simulate-outcome,$$<,fpk_tb,1,$$@.full,$$(call lp_run_plusargs,$$*) +trace +port_trace +period_ns=$(LP_PERIOD_NS))
+	awk '!/owner_ram/ || ++lines <= 40' $$@.full > $$@
+	mv $$@.full.status $$@.status
+	rm $$@.full
 endef
 $(foreach mutant,$(LP_MUTANT_NAMES),$(eval $(call lp_mutant_runs,$(mutant))))
 

@@ -53,9 +53,10 @@ def text(design):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--check", action="store_true", help="fail if a committed design file differs")
+    parser.add_argument("--designs", type=pathlib.Path, default=ROOT / "designs", help="folder of the design files")
     args = parser.parse_args()
 
-    designs = ROOT / "designs"
+    designs = args.designs
     slice_base = json.loads((designs / "fpk_slice.json").read_text())
     top_eco = json.loads((designs / "fpk_top_eco.json").read_text())
     wanted = {
@@ -67,13 +68,15 @@ def main():
     for path, content in wanted.items():
         if args.check:
             if not path.exists() or path.read_text() != content:
-                stale.append(path.relative_to(ROOT))
+                stale.append(path.name)
         else:
             path.write_text(content)
-            print(f"wrote {path.relative_to(ROOT)}")
+            print(f"wrote {path}")
     if stale:
-        print("design files differ from their sources: " + " ".join(map(str, stale)) + " (make lp-designs)")
+        print("design files differ from their sources: " + " ".join(stale) + " (make lp-designs)")
         return 1
+    if args.check:
+        print("the release 1.2 design files follow release 1.0's slice and release 1.1's top")
     return 0
 
 
