@@ -72,6 +72,13 @@ function_lane() {
   step function "signoff function fpk_top_eco" \
     signoff run signoff/fpk_top_eco.toml -j "${function_threads}" --only lock,design,bench,coverage,mutants \
     --out build/signoff/ci-top-eco-function
+
+  # Release 1.2's slice: the locked bench on its patched sources, and every
+  # run's port traces against release 1.1's, with the gate assertions on
+  step function "signoff function fpk_slice_lp" \
+    signoff run signoff/fpk_slice_lp.toml -j "${function_threads}" --only lock,design,bench \
+    --out build/signoff/ci-slice-lp-function
+  step function "release 1.2 port traces and gates" make trace-compare-lp lp-owner-ram-test
 }
 
 # Layout lane
@@ -112,10 +119,12 @@ layout_lane() {
 }
 
 # Sources that both lanes read
-# Release 1.1's patched sources are made before the lanes start, because
-# the simulation lane signs them off and the layout lane synthesizes them.
+# The patched sources of releases 1.1 and 1.2 are made before the lanes
+# start, because the simulation lane signs them off and the layout lane
+# synthesizes release 1.1's.
 prepare_lane() {
   step prepare "release 1.1 sources" make eco-sources
+  step prepare "release 1.2 sources" make lp-sources check-lp-designs
 }
 
 # A cancelled run stops both lanes
