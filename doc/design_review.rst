@@ -249,7 +249,7 @@ the slice's RTL and its verification.
      - The sign-off draws its mutants from the RTL and counts one as caught only when a bench run fails. A gate held shut loses reads or writes and is caught, but a gate held open changes no output, so it is proved equivalent or survives.
      - Minor
      - None in the design. A gate held open is seen by the gate assertions in the RTL and by the power goal, and a survivor of the sign-off's draw is proved and listed as before.
-     - ``make lp-mutants``: the read and write gates held shut fail the bench, and held open pass every run with release 1.1's port traces and fail only the gate assertions (``runs/lp-bench.rst``)
+     - ``make lp-mutants``: the read and write gates held shut fail the bench, and held open pass every run with release 1.1's port traces and fail only the gate assertions. The sign-off's draw on ``fpk_slice_lp`` catches the write gate stuck shut and leaves release 1.0's survivor 97, proved again on the new RTL by ``scripts/mutant_proof.py`` (``runs/lp-bench.rst``)
    * - LP-6
      - A register for the gates' enables would lengthen a slice chain and every top chain through it, which the frozen top cannot rebalance.
      - Minor

@@ -157,3 +157,10 @@ lp-owner-ram-test: $(LP_SRC)/applied.txt $(LP_MUTANTS)/read_gate_open/sim.f
 	$(call simulate,$(LP_OWNER_RAM_TEST)/gates.f,owner_ram_gates_tb,1,$(LP_OWNER_RAM_TEST)/gates.log)
 	@grep -E '^(functional|test) mode' $(LP_OWNER_RAM_TEST)/gates.log
 	@grep '^OWNER RAM GATES PASS$$' $(LP_OWNER_RAM_TEST)/gates.log
+
+# The sign-off's surviving mutant 97 of the slice, proved again on the
+# patched claim pipeline, with its control. About a minute on one thread.
+.PHONY: lp-mutant-proofs
+
+lp-mutant-proofs: $(LP_SRC)/applied.txt
+	$(PYTHON) scripts/mutant_proof.py $(LP)/mutant_proof slice-97 control-claim --rtl $(LP_SRC)/rtl

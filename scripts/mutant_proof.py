@@ -92,6 +92,11 @@ def merge_second_walk(junk):
 
 BANK_1 = "u_claim.g_bank[1].u_ram.u_macro"
 BANK_1_READ_ENABLE = ("fpk_claim.sv", "(head_valid & head_home & head_bank == 2'(bank))")
+# Bank 1's read data may differ while stage B does not use it. From release
+# 1.2 on, a changed read enable also opens or shuts bank 1's read clock gate,
+# so its latch and the gate assertions' edge counts may differ too.
+BANK_1_READ_LOOSE = ["^" + re.escape(BANK_1) + r"\.rdata_out$",
+                     r"^u_claim\.g_bank\[1\]\.u_ram\.(read_edges|read_edges_taken|u_read_gate\.u_icg\.enable_latched)$"]
 STAGE_A_BANK_1 = "[{g}u_claim.stage_a_valid] (= ((_ extract 1 1) [{g}u_claim.stage_a_bank]) #b1)"
 
 # stage A's bank select agrees with its location, which the stage A
@@ -159,7 +164,7 @@ PROOFS = {
     "slice-97": {
         "pair": "claim_pair", "files": CLAIM_FILES,
         "edits": [CLAIM_RENAME, BANK_1_READ_ENABLE + ("(head_valid & head_home & (bank == 1 || head_bank == 2'(bank)))",)],
-        "loose": ["^" + re.escape(BANK_1) + r"\.rdata_out$"],
+        "loose": BANK_1_READ_LOOSE,
         "relations": [
             # bank 1's read data is the same whenever stage B uses it
             f"(=> (and {STAGE_A_BANK_1}) (= [{{g}}{BANK_1}.rdata_out] [{{m}}{BANK_1}.rdata_out]))",
@@ -169,7 +174,7 @@ PROOFS = {
     "control-claim": {
         "pair": "claim_pair", "files": CLAIM_FILES, "control": True,
         "edits": [CLAIM_RENAME, BANK_1_READ_ENABLE + ("(bank != 1 && head_valid & head_home & head_bank == 2'(bank))",)],
-        "loose": ["^" + re.escape(BANK_1) + r"\.rdata_out$"],
+        "loose": BANK_1_READ_LOOSE,
     },
     "control-queue": {
         "pair": "queue_pair", "files": QUEUE_FILES, "control": True,
@@ -306,12 +311,17 @@ def prove(proof, folder, depth, timeout):
 
 
 def main():
+    global RTL, CELL_MODELS
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("out", type=Path, help="folder for the work files")
     parser.add_argument("names", nargs="*", default=list(PROOFS), help="proofs to run, all by default")
     parser.add_argument("--depth", type=int, default=4, help="steps of the base case and of the induction")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each solver run")
+    parser.add_argument("--rtl", type=Path, default=RTL, help="RTL folder, such as a patched copy in build/")
     options = parser.parse_args()
+
+    RTL = options.rtl.resolve()
+    CELL_MODELS = [CELL_MODELS[0], RTL / "macros" / "fakeregfile_64x64.v"]
 
     failed = 0
     for name in options.names:
