@@ -54,8 +54,9 @@ release 1.0's slice and the new one with the project's rule::
 Bench
 -----
 
-The locked bench ran unchanged on the new slice, in two simulators. The
-sign-off's function checks build the bench as the sign-off does::
+The locked bench ran unchanged on the new slice, in two simulators: the
+sign-off's own build of it, and the project's simulator. First the
+sign-off's function checks::
 
   make lp-function THREADS=4
   # signoff run signoff/fpk_slice_lp.toml -j 4 --only lock,design,bench,coverage --out build/signoff/lp-function
@@ -69,7 +70,7 @@ sign-off's function checks build the bench as the sign-off does::
      - pass (3 and 14 items)
    * - bench
      - 12 of 12 runs pass: the ten directed runs with release 1.1's
-       sequences and ``random`` with seeds 1 and 2; workload 2.000 quads
+       sequences and ``random`` with seeds 1 and 2, with the workload at 2.000 quads
        per cycle, kill latency 7, verdict latency 4
    * - coverage
      - 360 of 360 lines, 76 of 76 branches of the new slice
@@ -196,3 +197,36 @@ enable is set. The read gate held open fails the test first:
    * - functional mode again
      - 98, 106
      - 98, 106
+
+The project's pytest cases, with the sign-off's bench build of the new
+slice in place of release 1.0's (``FPK_BENCH``), passed 122 of 122. Among
+them the reference model replays a random run of the new slice and agrees
+with every kill and verdict, and the new cases show the trace comparison,
+the mutant judge and the design file check failing on bad inputs.
+
+CI
+--
+
+``make ci`` makes release 1.2's sources and checks its design files before
+the lanes start, and its simulation lane adds two steps after release
+1.1's. Each passed alone, timed with 4 threads on the loaded machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Seconds
+   * - ``signoff function fpk_slice_lp`` (lock, design, the 12 bench runs)
+     - 207
+   * - ``make trace-compare-lp lp-owner-ram-test`` (24 runs and the bank test)
+     - 150
+
+Not run
+-------
+
+The sign-off's mutants were drawn with the default seed only, and the hand
+mutants were run with seed 1 of the simulator. The bench was not run on a
+netlist of the new slice (``gatesim``), which waits for its layout. Shift
+and test mode are exercised only by the bank test, because the bench holds
+``test_mode`` and ``scan_en`` at 0. The scan shift simulation of the new
+slice belongs to its layout run.
