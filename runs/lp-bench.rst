@@ -208,18 +208,32 @@ CI
 --
 
 ``make ci`` makes release 1.2's sources and checks its design files before
-the lanes start, and its simulation lane adds two steps after release
-1.1's. Each passed alone, timed with 4 threads on the loaded machine:
+the lanes start. The simulation lane adds the sign-off's bench of
+``fpk_slice_lp`` after release 1.1's steps, and the layout lane the trace
+comparison and the bank test before the slice's coverage.
+
+``make ci THREADS=4`` passed all 19 steps in 32.4 minutes (``ci: 19
+passed, 0 failed``), beside other jobs on the machine, with both new steps
+still in the simulation lane. The simulation lane took 1,946 s and the
+layout lane, on one thread, about 1,580 s. The trace step there took 3 s,
+because its runs were already up to date, and 127 s from an empty folder
+afterwards. We then moved it to the layout lane, which ends first, and did
+not run the whole of CI again.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
-     - Seconds
+     - Seconds, 4 threads
    * - ``signoff function fpk_slice_lp`` (lock, design, the 12 bench runs)
-     - 207
+     - 214 in CI, 207 alone
    * - ``make trace-compare-lp lp-owner-ram-test`` (24 runs and the bank test)
-     - 150
+     - 127 alone, from an empty folder
+
+The last recorded CI at 8 threads took 1,054 s. The two steps add about
+6 minutes of work with 4 threads, so CI at 8 threads should take about 20
+to 22 minutes, at or a little over its 20-minute aim. That estimate has not
+been measured.
 
 Not run
 -------

@@ -73,12 +73,10 @@ function_lane() {
     signoff run signoff/fpk_top_eco.toml -j "${function_threads}" --only lock,design,bench,coverage,mutants \
     --out build/signoff/ci-top-eco-function
 
-  # Release 1.2's slice: the locked bench on its patched sources, and every
-  # run's port traces against release 1.1's, with the gate assertions on
+  # Release 1.2's slice: the locked bench on its patched sources
   step function "signoff function fpk_slice_lp" \
     signoff run signoff/fpk_slice_lp.toml -j "${function_threads}" --only lock,design,bench \
     --out build/signoff/ci-slice-lp-function
-  step function "release 1.2 port traces and gates" make trace-compare-lp lp-owner-ram-test
 }
 
 # Layout lane
@@ -111,6 +109,11 @@ layout_lane() {
 
   # Pin order page against the pin order files
   step layout "pin order page" "${make[@]}" check-pins
+
+  # Release 1.2's port traces in every bench run against release 1.1's, with
+  # the gate assertions on. They run here because the simulation lane is the
+  # longer one.
+  step layout "release 1.2 port traces and gates" "${make[@]}" trace-compare-lp lp-owner-ram-test
 
   # The slice's coverage closes this lane, so that both lanes take about as
   # long.
