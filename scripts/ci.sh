@@ -72,6 +72,11 @@ function_lane() {
   step function "signoff function fpk_top_eco" \
     signoff run signoff/fpk_top_eco.toml -j "${function_threads}" --only lock,design,bench,coverage,mutants \
     --out build/signoff/ci-top-eco-function
+
+  # Release 1.2's slice: the locked bench on its patched sources
+  step function "signoff function fpk_slice_lp" \
+    signoff run signoff/fpk_slice_lp.toml -j "${function_threads}" --only lock,design,bench \
+    --out build/signoff/ci-slice-lp-function
 }
 
 # Layout lane
@@ -105,6 +110,11 @@ layout_lane() {
   # Pin order page against the pin order files
   step layout "pin order page" "${make[@]}" check-pins
 
+  # Release 1.2's port traces in every bench run against release 1.1's, with
+  # the gate assertions on. They run here because the simulation lane is the
+  # longer one.
+  step layout "release 1.2 port traces and gates" "${make[@]}" trace-compare-lp lp-owner-ram-test
+
   # The slice's coverage closes this lane, so that both lanes take about as
   # long.
   step layout "signoff coverage fpk_slice" \
@@ -112,10 +122,12 @@ layout_lane() {
 }
 
 # Sources that both lanes read
-# Release 1.1's patched sources are made before the lanes start, because
-# the simulation lane signs them off and the layout lane synthesizes them.
+# The patched sources of releases 1.1 and 1.2 are made before the lanes
+# start, because the simulation lane signs them off and the layout lane
+# synthesizes release 1.1's.
 prepare_lane() {
   step prepare "release 1.1 sources" make eco-sources
+  step prepare "release 1.2 sources" make lp-sources check-lp-designs
 }
 
 # A cancelled run stops both lanes
