@@ -277,6 +277,9 @@ include scripts/release.mk
 # Layout pictures of both levels
 include scripts/pictures.mk
 
+# Layout of the release 1.2 slice, with gated register-file clocks
+include flow/fpk_slice_lp/lp.mk
+
 # Continuous integration, the README's test command
 .PHONY: ci
 ci:
