@@ -4,10 +4,14 @@
 
 source $::env(LP_FLOW_DIR)/gated_clocks.tcl
 
-# A buffer at each pin, from BUFx4f up, and taps within 40 um of the pin
-set pin_buffers {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R \
+# A buffer at each pin, from BUFx2 up, and taps within 40 um of the pin.
+# The weak ones serve a pin whose release 1.0 buffer drove both of its
+# macro's pins with a slow edge, which delayed it more at the slow corner
+# than at the fast one.
+set pin_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R \
     BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
-attach_macro_gates $::env(OBJECTS_DIR)/macro_gates.txt $::env(LP_CLOCK_TARGETS) $pin_buffers 40
+attach_macro_gates $::env(OBJECTS_DIR)/macro_gates.txt $::env(LP_CLOCK_TARGETS) $pin_buffers 40 \
+    $::env(LP_CLOCK_AIM_PS)
 detailed_placement
 report_macro_gates $::env(OBJECTS_DIR)/macro_gates.txt $::env(LP_CLOCK_TARGETS)
 

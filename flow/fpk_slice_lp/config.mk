@@ -16,3 +16,10 @@ export POST_CTS_TCL = $(LP_FLOW_DIR)/clock_post.tcl
 # Release 1.0's clock at each register-file pin, as estimated after its
 # tree, which the taps are chosen to meet
 export LP_CLOCK_TARGETS = $(LP_FLOW_DIR)/release_1.0_clocks.csv
+
+# The estimate after the tree read release 1.0's register-file clocks 4 to
+# 9 ps above their routed arrival, and the new ones 5 ps less far above, so
+# every pin of the first layout routed 2 to 10 ps later than release 1.0's.
+# The taps are chosen 5 ps earlier than release 1.0's estimate to centre
+# the routed pins in their tolerance of 10 ps.
+export LP_CLOCK_AIM_PS = -5

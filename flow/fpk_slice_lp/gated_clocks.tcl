@@ -127,42 +127,21 @@ proc register_tree_nets {port_name} {
 # wire. Taps come from the tree's nets whose driver stands within reach of
 # the pin and whose arrival leaves room for the gate and the buffer. Of
 # those taps and of the masters given, the pair whose arrival at the pin
-# comes nearest release 1.0's at both corners is kept, among those whose
-# transition is no worse than release 1.0's at either corner.
-proc attach_macro_gates {file target_file masters reach_um} {
+# comes nearest release 1.0's, moved by aim ps, at both corners is kept,
+# among those whose transition is no worse than release 1.0's at either
+# corner. The choice is made again once the cells are legalized, which
+# moved some pins' arrival by 6 ps.
+proc attach_macro_gates {file target_file masters reach_um aim_ps} {
     set block [ord::get_db_block]
-    set unit [[ord::get_db_tech] getDbUnitsPerMicron]
     set targets [read_clock_targets $target_file]
-    set tree [register_tree_nets clk]
-    estimate_parasitics -placement
-
-    # Drivers of the tree's nets, with their place and their arrival
-    set taps {}
-    foreach net $tree {
-        set driver [net_driver $net]
-        if {$driver eq ""} {
-            set bterm [lindex [$net getBTerms] 0]
-            lassign [$bterm getFirstPinLocation] found x y
-            set arrival 0.0
-        } else {
-            lassign [$driver getAvgXY] found x y
-            lassign [scene_clock [$driver getName] slow] arrival
-        }
-        lappend taps [list $net $x $y $arrival]
-    }
+    set taps [tree_taps clk]
 
     set record [open $file]
-    set count 0
+    set gates {}
     while {[gets $record line] >= 0} {
         lassign $line pin_name gate_name
         set iterm [$block findITerm $pin_name]
         set gate [$block findInst $gate_name]
-        set plain_name [string map {\\ {}} $pin_name]
-        if {![dict exists $targets $plain_name slow] || ![dict exists $targets $plain_name fast]} {
-            error "no release 1.0 clock of $plain_name in $target_file"
-        }
-        lassign [dict get $targets $plain_name slow] slow_target slow_limit
-        lassign [dict get $targets $plain_name fast] fast_target fast_limit
         lassign [$iterm getAvgXY] found x y
 
         # The buffer drives the pin's own net, and the gate a new net to the buffer
@@ -181,57 +160,109 @@ proc attach_macro_gates {file target_file masters reach_um} {
             $inst setLocation $x $y
             $inst setPlacementStatus PLACED
         }
-
-        # Taps within reach, early enough for the gate and the buffer
-        set candidates {}
-        foreach tap $taps {
-            lassign $tap net tap_x tap_y arrival
-            set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($unit)}]
-            if {$distance <= $reach_um && $arrival < $slow_target - 20.0 && $arrival > $slow_target - 200.0} {
-                lappend candidates $net
-            }
-        }
-        if {![llength $candidates]} {
-            error "no tap of the register tree within $reach_um um of $pin_name"
-        }
-
-        set clock_input [$gate findITerm CLK]
-        set best ""
-        foreach net $candidates {
-            $clock_input connect $net
-            foreach master_name $masters {
-                $buffer swapMaster [[ord::get_db] findMaster $master_name]
-                estimate_parasitics -placement
-                lassign [scene_clock $pin_name slow] slow_arrival slow_transition
-                lassign [scene_clock $pin_name fast] fast_arrival fast_transition
-                if {$slow_transition > $slow_limit || $fast_transition > $fast_limit} {
-                    continue
-                }
-                set miss [expr {max(abs($slow_arrival - $slow_target), abs($fast_arrival - $fast_target))}]
-                if {$best eq "" || $miss < $best_miss} {
-                    set best [list $net $master_name $slow_arrival $fast_arrival $slow_transition $fast_transition]
-                    set best_miss $miss
-                }
-            }
-            $clock_input disconnect
-        }
-        if {$best eq ""} {
-            error "no tap and buffer keep the transition at $pin_name within release 1.0's"
-        }
-
-        lassign $best net master_name slow_arrival fast_arrival slow_transition fast_transition
-        $clock_input connect $net
-        $buffer swapMaster [[ord::get_db] findMaster $master_name]
-        set_dont_touch [get_cells [$buffer getName]]
-        set_dont_touch [get_cells $gate_name]
-        puts [format "clock: %s on %s from %s, %.1f and %.1f ps against %.1f and %.1f (slow, fast), transition %.1f and %.1f against %.1f and %.1f" \
-            $plain_name $master_name [$net getName] $slow_arrival $fast_arrival $slow_target $fast_target \
-            $slow_transition $fast_transition $slow_limit $fast_limit]
-        incr count
+        lappend gates [list $pin_name $gate $buffer]
     }
     close $record
+
+    foreach pass {at_pin legalized} {
+        if {$pass eq "legalized"} {
+            detailed_placement
+        }
+        foreach entry $gates {
+            lassign $entry pin_name gate buffer
+            choose_tap $pin_name $gate $buffer $taps $targets $masters $reach_um $aim_ps $pass
+        }
+    }
+    foreach entry $gates {
+        lassign $entry pin_name gate buffer
+        set_dont_touch [get_cells [$buffer getName]]
+        set_dont_touch [get_cells [$gate getName]]
+    }
     estimate_parasitics -placement
-    puts "clock: $count register-file clock gates on the register tree, each with a buffer at its pin"
+    puts "clock: [llength $gates] register-file clock gates on the register tree, each with a buffer at its pin"
+}
+
+# Drivers of the register tree's nets, with their place and their arrival
+# at the slow corner
+proc tree_taps {port_name} {
+    estimate_parasitics -placement
+    set taps {}
+    foreach net [register_tree_nets $port_name] {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            set bterm [lindex [$net getBTerms] 0]
+            lassign [$bterm getFirstPinLocation] found x y
+            set arrival 0.0
+        } else {
+            lassign [$driver getAvgXY] found x y
+            lassign [scene_clock [$driver getName] slow] arrival
+        }
+        lappend taps [list $net $x $y $arrival]
+    }
+    return $taps
+}
+
+# The tap and the buffer master of one gate, with the gate and the buffer
+# where they stand
+proc choose_tap {pin_name gate buffer taps targets masters reach_um aim_ps pass} {
+    set block [ord::get_db_block]
+    set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+    set plain_name [string map {\\ {}} $pin_name]
+    if {![dict exists $targets $plain_name slow] || ![dict exists $targets $plain_name fast]} {
+        error "no release 1.0 clock of $plain_name in the targets"
+    }
+    lassign [dict get $targets $plain_name slow] slow_target slow_limit
+    lassign [dict get $targets $plain_name fast] fast_target fast_limit
+    set slow_aim [expr {$slow_target + $aim_ps}]
+    set fast_aim [expr {$fast_target + $aim_ps}]
+    lassign [[$block findITerm $pin_name] getAvgXY] found x y
+
+    # Taps within reach, early enough for the gate and the buffer
+    set candidates {}
+    foreach tap $taps {
+        lassign $tap net tap_x tap_y arrival
+        set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($unit)}]
+        if {$distance <= $reach_um && $arrival < $slow_aim - 20.0 && $arrival > $slow_aim - 200.0} {
+            lappend candidates $net
+        }
+    }
+    if {![llength $candidates]} {
+        error "no tap of the register tree within $reach_um um of $plain_name"
+    }
+
+    set clock_input [$gate findITerm CLK]
+    if {[$clock_input getNet] ne "NULL"} {
+        $clock_input disconnect
+    }
+    set best ""
+    foreach net $candidates {
+        $clock_input connect $net
+        foreach master_name $masters {
+            $buffer swapMaster [[ord::get_db] findMaster $master_name]
+            estimate_parasitics -placement
+            lassign [scene_clock $pin_name slow] slow_arrival slow_transition
+            lassign [scene_clock $pin_name fast] fast_arrival fast_transition
+            if {$slow_transition > $slow_limit || $fast_transition > $fast_limit} {
+                continue
+            }
+            set miss [expr {max(abs($slow_arrival - $slow_aim), abs($fast_arrival - $fast_aim))}]
+            if {$best eq "" || $miss < $best_miss} {
+                set best [list $net $master_name $slow_arrival $fast_arrival $slow_transition $fast_transition]
+                set best_miss $miss
+            }
+        }
+        $clock_input disconnect
+    }
+    if {$best eq ""} {
+        error "no tap and buffer keep the transition at $plain_name within release 1.0's"
+    }
+
+    lassign $best net master_name slow_arrival fast_arrival slow_transition fast_transition
+    $clock_input connect $net
+    $buffer swapMaster [[ord::get_db] findMaster $master_name]
+    puts [format "clock: %s (%s) on %s from %s, %.1f and %.1f ps against %.1f and %.1f (slow, fast), transition %.1f and %.1f against %.1f and %.1f" \
+        $plain_name $pass $master_name [$net getName] $slow_arrival $fast_arrival $slow_aim $fast_aim \
+        $slow_transition $fast_transition $slow_limit $fast_limit]
 }
 
 # Arrival and transition at each register-file clock pin against release

@@ -10,7 +10,15 @@ LP_CONFIG := flow/fpk_slice_lp/config.mk
 LP_FLOW_TCL = $(FLOW_LAYOUT_LIB) flow/fpk_slice/config.mk $(sort $(wildcard flow/fpk_slice/*.tcl)) \
 	$(sort $(wildcard flow/fpk_slice_lp/*.tcl)) flow/fpk_slice_lp/release_1.0_clocks.csv
 LP_MAKE = $(MAKE) --no-print-directory SLICE=$(LP) SLICE_CONFIG=$(LP_CONFIG) \
-	SLICE_SOURCES='$(LP_SLICE_SOURCES)' SLICE_FLOW_TCL='$(LP_FLOW_TCL)'
+	SLICE_SOURCES='$(LP_SLICE_SOURCES)' SLICE_FLOW_TCL='$(LP_FLOW_TCL)' $(addprefix -o ,$(LP_KEEP.$(LP_FROM)))
+
+# Every stage of the slice rules counts every flow script among its inputs,
+# so an edit of the clock step would start again at the floorplan. LP_FROM
+# names the stage to start from, and the saved databases before it are kept.
+LP_FROM ?= floorplan
+LP_KEEP.cts := $(LP_RESULTS)/2_floorplan.odb $(LP_RESULTS)/3_place.odb
+LP_KEEP.route := $(LP_KEEP.cts) $(LP_RESULTS)/4_cts.odb
+LP_KEEP.final := $(LP_KEEP.route) $(LP_RESULTS)/5_route.odb
 
 # Release 1.0's routed slice, against which the new one is compared
 LP_REFERENCE ?= $(BUILD)/fpk_slice
