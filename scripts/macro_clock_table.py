@@ -64,12 +64,12 @@ def main():
         print("  ".join(str(value).ljust(width) for value, width in zip(row, widths)))
 
     path_rows = []
-    for key in sorted(set(reference_paths) & set(new_paths), key=lambda key: (key[1] != "slow", key[0])):
+    for key in sorted(new_paths, key=lambda key: (key[1] != "slow", key[0])):
         kind, corner = key
-        before = float(reference_paths[key]["slack_ps"])
         after = float(new_paths[key]["slack_ps"])
-        path_rows.append([kind, corner, f"{before:+.1f}", f"{after:+.1f}", new_paths[key]["name"]])
-        print(f"{kind} at the {corner} corner: {before:+.1f} ps in release 1.0, {after:+.1f} ps now "
+        before = f"{float(reference_paths[key]['slack_ps']):+.1f}" if key in reference_paths else "-"
+        path_rows.append([kind, corner, before, f"{after:+.1f}", new_paths[key]["name"]])
+        print(f"{kind} at the {corner} corner: {before} ps in release 1.0, {after:+.1f} ps now "
               f"(to {new_paths[key]['name']})")
 
     if args.rst:

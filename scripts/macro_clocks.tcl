@@ -113,6 +113,32 @@ lassign [worst_slack min -to $data_pins] slack start end
 puts $table [format "%s,macro_input_hold,%s,,,,,%.1f,%s," $corner $end $slack $start]
 lassign [worst_slack max -to $data_pins] slack start end
 puts $table [format "%s,macro_input_setup,%s,,,,,%.1f,%s," $corner $end $slack $start]
+
+# Where the clock pins are gated, the gates' enables are timed against the
+# gates' own clock pins, which see the clock earlier than the macros.
+set enable_pins {}
+foreach pin $clock_pins {
+    set driver [lindex [pin_driver $pin] 0]
+    while {$driver ne "port"} {
+        set cell [get_property [get_pins $driver] instance]
+        set enable [get_pins -quiet -of_objects $cell -filter "name == ENA"]
+        if {[llength $enable]} {
+            lappend enable_pins $enable
+            break
+        }
+        set input [get_pins -of_objects $cell -filter "direction == input"]
+        if {[llength $input] != 1} {
+            break
+        }
+        set driver [lindex [pin_driver $input] 0]
+    }
+}
+if {[llength $enable_pins]} {
+    lassign [worst_slack max -to $enable_pins] slack start end
+    puts $table [format "%s,gate_enable_setup,%s,,,,,%.1f,%s," $corner $end $slack $start]
+    lassign [worst_slack min -to $enable_pins] slack start end
+    puts $table [format "%s,gate_enable_hold,%s,,,,,%.1f,%s," $corner $end $slack $start]
+}
 close $table
 file rename $out.new $out
 puts "macro clocks: [llength $clock_pins] clock pins at the $corner corner in $out"
