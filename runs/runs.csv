@@ -62,3 +62,7 @@ top-eco-2,fpk_top_eco,ECO on top-route-17 (release 1.1 patch: 42 gates and one f
 top-eco-signoff-1,fpk_top_eco,sign-off with --record on top-eco-2 (SIGNOFF PASS; figures recorded),26.2,0.0,13.4,,0,
 slice-signoff-10,fpk_slice,sign-off --release (make signoff RELEASE=1 at 536c8d5; SIGNOFF PASS; record compared),31.3,0.0,16.0,,0,5579
 top-eco-signoff-2,fpk_top_eco,sign-off --release (make signoff RELEASE=1 at 536c8d5; SIGNOFF PASS; record compared; run 10 of 11 steps),26.2,0.0,13.4,,0,
+slice-lp-route-1,fpk_slice_lp,detailed route (first layout of the gated slice; macro clock pins +2.4 to +9.7 ps from release 1.0),19.9,0.0,15.6,,,
+slice-lp-route-2,fpk_slice_lp,detailed route (taps chosen again on legal places; macro clock pins -6.1 to +3.9 ps; 1236 boundary arc tables over 5 ps),21.7,0.0,15.5,17,0,5689
+slice-lp-signoff-1,fpk_slice_lp,sign-off without drc on slice-lp-route-2 (fails record only; power 14.65 mW),34.5,0.0,15.3,,,5689
+slice-lp-drc-1,fpk_slice_lp,sign-off drc only on slice-lp-route-2 (seed 0; 36 of 130 windows; clean),,,,,0,

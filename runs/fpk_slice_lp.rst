@@ -1,0 +1,478 @@
+Release 1.2 slice: layout with gated register-file clocks
+==========================================================
+
+Release 1.2 puts a clock gate in front of each of the eight register-file
+clock pins of the slice (``u_read_gate`` and ``u_write_gate`` in each
+``fpk_owner_ram``, from the RTL patch of ``lp/``). The new slice is laid out
+again by release 1.0's slice rules, run by ``flow/fpk_slice_lp/lp.mk`` in a
+sub-make with ``build/fpk_slice_lp`` as the slice's folder, the patched
+sources and ``flow/fpk_slice_lp/config.mk``. Those settings are release
+1.0's but for the clock step. Release 1.0's scripts are not edited. Every
+figure of release 1.0 below is read from its routed slice (``slice-route-7``)
+and its views, with the same scripts and sessions as the new slice's.
+
+Clock step
+----------
+
+Release 1.0's step takes every macro clock pin off its net and hangs both
+pins of a macro on one buffer, which would stop at the first gated pin or
+undo the gates. The new step (``flow/fpk_slice_lp/gated_clocks.tcl``) takes
+each gate's clock input off the clock net before the tree is built, so the
+tree builder neither balances the gates nor buffers their outputs. After
+the tree, each gate and a new buffer are placed at their macro pin. The
+gate drives the buffer over a short wire, because an ``ICGx1`` cannot drive
+the 25 fF pin and its wire. Of the tree's nets within 40 um of the pin,
+and of eight buffers from ``BUFx2`` to ``BUFx16f``, the pair whose arrival
+at both corners comes nearest release 1.0's is kept, among those whose
+transition is no worse than release 1.0's. Release 1.0's arrivals are taken
+as estimated after its own tree (``release_1.0_clocks.csv``, written by
+``make lp-clock-targets``), so that both releases are compared by the same
+estimate.
+
+``slice-lp-route-1`` routed every macro clock pin 2.4 to 9.7 ps later than
+release 1.0's. Legalizing the gates and buffers after the choice had moved
+bank 0 by 6 ps at the fast corner, and the new tree's estimate read about
+5 ps nearer its routed arrival than release 1.0's did (release 1.0's
+register-file pins routed 4 to 9 ps below their estimate, the new ones 1 ps
+below to 2 ps above). The step now chooses again once the cells are legal,
+and aims 5 ps below release 1.0's estimate. ``slice-lp-route-2`` routed
+every pin within 6.1 ps of release 1.0's::
+
+  clock: u_claim.g_bank[0].u_ram.u_macro/rclk (legalized) on BUFx4f_ASAP7_75t_R from clknet_leaf_4_clk, 311.3 and 174.9 ps against 310.3 and 165.8 (slow, fast), transition 76.7 and 33.9 against 102.6 and 46.7
+  clock: u_claim.g_bank[1].u_ram.u_macro/rclk (legalized) on BUFx16f_ASAP7_75t_R from clknet_leaf_12_clk, 294.7 and 162.8 ps against 293.7 and 164.2 (slow, fast), transition 27.2 and 15.2 against 57.9 and 29.8
+
+Bank 0 is the hardest pin to meet. In release 1.0 its buffer (``BUFx6f``)
+drove both of the macro's pins with a 102 ps edge at the slow corner, which
+delayed it more at the slow corner than at the fast one, and no tap and
+buffer give a single pin the same ratio. It lands 3.9 ps early at the slow
+corner and 3.8 ps late at the fast one.
+
+Runs
+----
+
+Timing is the slice's own routed timing (``make lp-timing-route``, extracted
+wires, one session a mode and corner) and then sign-off's. Hold is the worst
+of both modes and corners. The clock shift is the range of the macro clock
+pins' arrival against release 1.0's, both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - WNS (ps)
+     - Hold (ps)
+     - Clock shift (ps)
+     - Area (um2)
+   * - ``slice-route-7``
+     - release 1.0
+     - +23.1
+     - +17.3
+     -
+     - 5,579
+   * - ``slice-lp-route-1``
+     - first layout of the gated slice
+     - +19.9
+     - +15.6
+     - +2.4 to +9.7
+     -
+   * - ``slice-lp-route-2``
+     - taps chosen again on legal places, aimed 5 ps early
+     - +21.7
+     - +15.5
+     - -6.1 to +3.9
+     - 5,689
+   * - ``slice-lp-signoff-1``
+     - sign-off of ``slice-lp-route-2``, without DRC
+     - +34.5
+     - +15.3
+     -
+     - 5,689
+
+Register-file clocks
+--------------------
+
+``make lp-clock-table`` on ``slice-lp-route-2`` (``scripts/macro_clocks.tcl``
+and ``scripts/macro_clock_table.py``, tolerance 10 ps). Arrival is midway
+between the early and late arrival of the rising edge, with OCV, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Corner
+     - 1.0 arrival
+     - 1.2 arrival
+     - Shift
+     - 1.0 transition
+     - 1.2 transition
+     - 1.2 buffer
+   * - bank 0 ``rclk``
+     - slow
+     - 311.0
+     - 307.1
+     - -3.9
+     - 102.3
+     - 76.4
+     - BUFx4f
+   * - bank 0 ``wclk``
+     - slow
+     - 311.6
+     - 307.0
+     - -4.6
+     - 102.4
+     - 76.4
+     - BUFx4f
+   * - bank 1 ``rclk``
+     - slow
+     - 290.0
+     - 287.4
+     - -2.6
+     - 57.4
+     - 26.6
+     - BUFx16f
+   * - bank 1 ``wclk``
+     - slow
+     - 290.6
+     - 287.8
+     - -2.8
+     - 57.6
+     - 27.2
+     - BUFx16f
+   * - bank 2 ``rclk``
+     - slow
+     - 287.5
+     - 291.4
+     - +3.9
+     - 39.1
+     - 36.4
+     - BUFx10
+   * - bank 2 ``wclk``
+     - slow
+     - 288.1
+     - 290.0
+     - +1.9
+     - 39.5
+     - 36.4
+     - BUFx10
+   * - bank 3 ``rclk``
+     - slow
+     - 288.1
+     - 289.0
+     - +0.9
+     - 56.8
+     - 36.4
+     - BUFx10
+   * - bank 3 ``wclk``
+     - slow
+     - 288.7
+     - 289.9
+     - +1.2
+     - 57.0
+     - 36.3
+     - BUFx10
+   * - bank 0 ``rclk``
+     - fast
+     - 170.0
+     - 173.8
+     - +3.8
+     - 46.3
+     - 33.5
+     - BUFx4f
+   * - bank 0 ``wclk``
+     - fast
+     - 170.6
+     - 173.8
+     - +3.2
+     - 46.6
+     - 33.5
+     - BUFx4f
+   * - bank 1 ``rclk``
+     - fast
+     - 165.1
+     - 159.3
+     - -5.8
+     - 29.3
+     - 14.6
+     - BUFx16f
+   * - bank 1 ``wclk``
+     - fast
+     - 165.7
+     - 159.6
+     - -6.1
+     - 29.8
+     - 15.3
+     - BUFx16f
+   * - bank 2 ``rclk``
+     - fast
+     - 165.1
+     - 166.7
+     - +1.6
+     - 23.3
+     - 17.9
+     - BUFx10
+   * - bank 2 ``wclk``
+     - fast
+     - 165.7
+     - 166.2
+     - +0.5
+     - 23.8
+     - 17.9
+     - BUFx10
+   * - bank 3 ``rclk``
+     - fast
+     - 161.3
+     - 164.2
+     - +2.9
+     - 28.5
+     - 17.8
+     - BUFx10
+   * - bank 3 ``wclk``
+     - fast
+     - 161.9
+     - 160.3
+     - -1.6
+     - 29.0
+     - 17.8
+     - BUFx10
+
+Every pin is within 10 ps of release 1.0 and no transition is slower.
+
+Claim loop and the macros' hold
+-------------------------------
+
+The same script gives the paths at stake, on the routed layouts with their
+extracted parasitics. The claim loop is the worst setup through the read
+data of any bank. The gates' enables are timed against the gates' own clock
+pins, which see the edge 80 to 95 ps before the macro at the slow corner
+(207 to 212 ps) and 40 to 45 ps before it at the fast one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path (worst endpoint)
+     - Corner
+     - Release 1.0 (ps)
+     - Release 1.2 (ps)
+   * - claim loop (``u_claim.stage_b_candidates[3]``)
+     - slow
+     - +124.9
+     - +127.9
+   * - claim loop
+     - fast
+     - +461.4
+     - +463.4
+   * - hold at the macros' inputs (bank 1 ``waddr_in[5]``; 1.0 bank 0 ``wen_in``)
+     - fast
+     - +32.8
+     - +31.4
+   * - hold at the macros' inputs
+     - slow
+     - +137.0
+     - +137.7
+   * - setup at the macros' inputs (bank 2 ``ren_in``)
+     - slow
+     - +342.1
+     - +329.2
+   * - setup at a gate's enable (bank 2 read gate)
+     - slow
+     - 
+     - +220.4
+   * - hold at a gate's enable (bank 0 write gate)
+     - fast
+     - 
+     - +112.5
+
+The library's 50 ps hold of the macros' inputs is inside these slacks. The
+read enable meets its gate's setup with 220 ps to spare at the slow corner,
+so no register was needed for it.
+
+Hold buffers
+------------
+
+The final layout holds 1,662 hold buffers against release 1.0's 1,373 (1,399
+added after the tree and 263 at global route, against 1,276 and 97). Nearly
+all of them are on scan links, a flip-flop's QN to the next one's SI: 1,190
+buffers end at an SI pin against 1,087, and 335 more stand inside such
+chains against 174. Three end at a macro input, against one. The new tree
+differs from release 1.0's (below), and the links of the location-stitched
+chains see other skews.
+
+Sign-off
+--------
+
+``slice-lp-signoff-1``, on ``slice-lp-route-2`` at commit ``e196645`` with
+the sources of ``lp/rtl.patch``::
+
+  signoff run signoff/fpk_slice_lp.toml -j 4 --out /var/cache/lp-flow-so/slice-lp-1 --only (every check but drc)
+
+ended ``SIGNOFF FAIL fpk_slice_lp (not signed off): 27 passed; failed:
+record``. The one failure is the record check, because ``runs/signoff.csv``
+has no row of ``fpk_slice_lp`` until a recorded run. Slack, clocks, power,
+the drop, the RTL check (the netlist's macro clocks are the RTL's gates),
+equivalence, the bench, gate-level runs and mutants passed. DRC was left out
+of this run. Main figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (``slice-signoff-9``)
+     - Release 1.2 (``slice-lp-signoff-1``)
+   * - Setup slack, func, slow
+     - +31.3 ps
+     - +34.5 ps
+   * - Hold slack, worst of modes and corners
+     - +16.0 ps
+     - +15.3 ps
+   * - Skew at the 144 port registers, slow
+     - 7.2 ps
+     - 12.8 ps
+   * - Mean clock arrival at the registers, slow
+     - 291.6 ps
+     - 305.9 ps
+   * - Worst static drop
+     - 2.20 mV (0.31%)
+     - 0.86 mV (0.12%)
+   * - Cell area
+     - 4,601 um2
+     - 4,711 um2
+   * - Power under the workload
+     - 31.72 mW
+     - 14.65 mW
+
+The power goal of 16.0 mW is met. By sign-off's own split, at the typical
+corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Release 1.0 (mW)
+     - Release 1.2 (mW)
+   * - Register files (four), of it 8.0 mW assumed
+     - 26.83
+     - 9.65
+   * - Clock tree
+     - 1.20
+     - 1.26
+   * - Flip-flops
+     - 0.75
+     - 0.75
+   * - Logic
+     - 2.94
+     - 2.99
+   * - Slice
+     - 31.72
+     - 14.65
+
+The register files' clock pins drop from 18.83 to 1.65 mW. The saving rests
+on the typical view's clock-pin energy. A memory whose clock energy already
+depends on its enable would show less.
+
+Abstract and boundary arcs
+--------------------------
+
+``make lp-abstract`` found the new LEF equal to release 1.0's, pin by pin,
+with the same outline and obstructions (151 pins).
+
+``make lp-arcs`` compares every setup, hold and clock to output table of the
+new views with release 1.0's (``scripts/compare_arcs.py``, 5 ps) and fails:
+1,236 of 1,752 tables are worse by more than 5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Arc
+     - Worst change (ps)
+     - Pin
+   * - slow
+     - setup
+     - +93.5
+     - ``wb_data1[4]``
+   * - slow
+     - hold
+     - +65.6
+     - ``quad_data0[22]``
+   * - slow
+     - clock to output, late
+     - +78.1
+     - ``vd_pixels1[2]``
+   * - slow
+     - clock to output, early (earlier)
+     - +81.4
+     - ``vd_pixels0[1]``
+   * - typical
+     - setup
+     - +65.9
+     - ``wb_data1[4]``
+   * - typical
+     - hold
+     - +41.5
+     - ``quad_data0[22]``
+   * - typical
+     - clock to output, late
+     - +38.4
+     - ``vd_pixels1[2]``
+   * - typical
+     - clock to output, early (earlier)
+     - +48.2
+     - ``vd_pixels0[1]``
+   * - fast
+     - setup
+     - +52.1
+     - ``wb_data1[4]``
+   * - fast
+     - hold
+     - +26.7
+     - ``quad_data0[22]``
+   * - fast
+     - clock to output, late
+     - +34.4
+     - ``scan_out[0]``
+   * - fast
+     - clock to output, early (earlier)
+     - +28.7
+     - ``vd_pixels0[1]``
+
+The cause is the new layout itself, not the gates. Synthesis of the patched
+RTL gives another netlist (of the 28,687 cell names that the two share,
+8,159 keep their cell), so placement, the tree and the repairs all differ. The tree reaches the
+registers 15 ps later on average at the slow corner (mean 308.0 against
+293.0 ps), and each port path has other cells. On ``vd_pixels0[3]`` at the
+slow corner the port register's clock came 17.5 ps later, its clock to
+output took 5 ps more, and the output buffer, now an RVT ``BUFx2`` in place
+of an LVT one, 23 ps more::
+
+  1.0:  308.3 ^ clkbuf_leaf_62_clk/Y   401.3 v vd_pixels0[3]$_SDFF_PP0_/QN   490.9 ^ output142/Y (BUFx2_ASAP7_75t_L)
+  1.2:  325.9 ^ clkbuf_leaf_153_clk/Y  424.0 v vd_pixels0[3]$_SDFF_PP0_/QN   541.6 ^ output142/Y (BUFx2_ASAP7_75t_R)
+
+A layout made again from a new netlist moves the boundary arcs by tens of
+ps, well beyond 5 ps, whatever the clock step does. Holding them within
+5 ps needs the port paths and the tree of release 1.0, that is, the gates
+laid into release 1.0's routed slice as an ECO, which the plan does not
+provide. This miss stands in ``signoff/pending``.
+
+To see what the miss costs, release 1.1's routed top was timed once with
+the new slice, outside the flow: with the new views, and flat with the new
+slice's routed netlist and parasitics (``scripts/flat_timing.tcl``, func and
+shift, slow and fast). The top's worst slack did not move (setup +11.8 ps at
+slow, hold +14.3 ps at fast, both in the top's own logic), and flat hold
+inside the slices was +29.3 ps at slow. On the views, the worst setup on
+paths into the slices fell from +156.6 to +101.6 ps and out of them from
++114.6 to +63.1 ps at slow, and the worst hold into the slices from +16.2 to
++15.3 ps at fast. These are not sign-off figures.
+
+Not checked
+-----------
+
+DRC was not part of ``slice-lp-signoff-1``. One draw of the default seed
+followed on the same GDS (``slice-lp-drc-1``, ``--only drc``) and passed on
+36 of the slice's 130 windows, with 18,216 markers in the rules that stock
+blocks break too (release 1.0's draw of the same seed: 17,649). The other
+windows have not been drawn. The record check needs a recorded run. The
+views' models were not checked against the routed layout (``check_views``),
+and the top was not signed off with the new slice. The macros' timing rests
+on their typical view, derated, so every figure on a macro path, and power
+and drop, are estimates.
