@@ -301,7 +301,7 @@ chains see other skews.
 Sign-off
 --------
 
-``slice-lp-signoff-1``, on ``slice-lp-route-2`` at commit ``e196645`` with
+``slice-lp-signoff-1``, on ``slice-lp-route-2`` at commit ``4f003d2`` with
 the sources of ``lp/rtl.patch``::
 
   signoff run signoff/fpk_slice_lp.toml -j 4 --out /var/cache/lp-flow-so/slice-lp-1 --only (every check but drc)
