@@ -370,6 +370,33 @@ The register files' clock pins drop from 18.83 to 1.65 mW. The saving rests
 on the typical view's clock-pin energy. A memory whose clock energy already
 depends on its enable would show less.
 
+Scan chains and clock tree
+--------------------------
+
+The two chains keep 1,874 flip-flops each, as in release 1.0, because the
+patch adds no flip-flop, and ``make lp-scan-shift`` shifted 512 bits through
+both chains of the routed netlist. ``make lp-clock-report`` (extracted, at
+the registers, macros left out) shows the new tree later than release 1.0's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, registers
+     - Release 1.0 mean / skew (ps)
+     - Release 1.2 mean / skew (ps)
+   * - slow, all 3,748
+     - 293.0 / 25.4
+     - 307.8 / 27.6
+   * - slow, 144 at ports
+     - 290.0 / 14.2
+     - 303.6 / 22.0
+   * - fast, all 3,748
+     - 163.7 / 17.6
+     - 171.5 / 28.2
+   * - fast, 144 at ports
+     - 162.7 / 12.2
+     - 167.9 / 22.1
+
 Abstract and boundary arcs
 --------------------------
 

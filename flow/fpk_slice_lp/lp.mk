@@ -10,7 +10,8 @@ LP_CONFIG := flow/fpk_slice_lp/config.mk
 LP_FLOW_TCL = $(FLOW_LAYOUT_LIB) flow/fpk_slice/config.mk $(sort $(wildcard flow/fpk_slice/*.tcl)) \
 	$(sort $(wildcard flow/fpk_slice_lp/*.tcl)) flow/fpk_slice_lp/release_1.0_clocks.csv
 LP_MAKE = $(MAKE) --no-print-directory SLICE=$(LP) SLICE_CONFIG=$(LP_CONFIG) \
-	SLICE_SOURCES='$(LP_SLICE_SOURCES)' SLICE_FLOW_TCL='$(LP_FLOW_TCL)' $(addprefix -o ,$(LP_KEEP.$(LP_FROM)))
+	SLICE_SOURCES='$(LP_SLICE_SOURCES)' SLICE_FLOW_TCL='$(LP_FLOW_TCL)' OWN=$(LP)/own \
+	$(addprefix -o ,$(LP_KEEP.$(LP_FROM)))
 
 # Every stage of the slice rules counts every flow script among its inputs,
 # so an edit of the clock step would start again at the floorplan. LP_FROM
@@ -25,10 +26,11 @@ LP_REFERENCE ?= $(BUILD)/fpk_slice
 LP_REFERENCE_RESULTS = $(LP_REFERENCE)/results/asap7/fpk_slice/base
 
 .PHONY: lp-synth lp-equiv lp-floorplan lp-place lp-timing lp-cts lp-route lp-final lp-timing-route lp-views \
-	lp-abstract lp-clock-table lp-arcs lp-checks
+	lp-scan-shift lp-clock-report lp-abstract lp-clock-table lp-arcs lp-checks
 
-# Stages of the new slice, each the 1.0 rule of the same name
-LP_STAGES := synth equiv floorplan place timing cts route final timing-route views
+# Stages of the new slice, and the own checks that read one level, each
+# the 1.0 rule of the same name
+LP_STAGES := synth equiv floorplan place timing cts route final timing-route views scan-shift clock-report
 
 $(addprefix lp-,$(LP_STAGES)): lp-%: lp-sources
 	$(LP_MAKE) $*-slice
