@@ -33,7 +33,7 @@ estimate.
 release 1.0's. Legalizing the gates and buffers after the choice had moved
 bank 0 by 6 ps at the fast corner, and the new tree's estimate read about
 5 ps nearer its routed arrival than release 1.0's did (release 1.0's
-register-file pins routed 4 to 9 ps below their estimate, the new ones 1 ps
+register-file pins routed 1 to 9 ps below their estimate, the new ones 3 ps
 below to 2 ps above). The step now chooses again once the cells are legal,
 and aims 5 ps below release 1.0's estimate. ``slice-lp-route-2`` routed
 every pin within 6.1 ps of release 1.0's::
@@ -317,7 +317,7 @@ of this run. Main figures:
    :header-rows: 1
 
    * - Figure
-     - Release 1.0 (``slice-signoff-9``)
+     - Release 1.0 (``slice-signoff-10``)
      - Release 1.2 (``slice-lp-signoff-1``)
    * - Setup slack, func, slow
      - +31.3 ps
@@ -466,7 +466,7 @@ new views with release 1.0's (``scripts/compare_arcs.py``, 5 ps) and fails:
 The cause is the new layout itself, not the gates. Synthesis of the patched
 RTL gives another netlist (of the 28,687 cell names that the two share,
 8,159 keep their cell), so placement, the tree and the repairs all differ. The tree reaches the
-registers 15 ps later on average at the slow corner (mean 308.0 against
+registers 15 ps later on average at the slow corner (mean 307.8 against
 293.0 ps), and each port path has other cells. On ``vd_pixels0[3]`` at the
 slow corner the port register's clock came 17.5 ps later, its clock to
 output took 5 ps more, and the output buffer, now an RVT ``BUFx2`` in place
