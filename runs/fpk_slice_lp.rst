@@ -47,6 +47,10 @@ delayed it more at the slow corner than at the fast one, and no tap and
 buffer give a single pin the same ratio. It lands 3.9 ps early at the slow
 corner and 3.8 ps late at the fast one.
 
+A rebuild of the new slice from synthesis in an empty folder, at commit
+``6531c32``, gave the DEF and GDS of ``slice-lp-route-2`` byte for byte
+(``aa7db3e9``, ``fd0151fb``).
+
 Runs
 ----
 
