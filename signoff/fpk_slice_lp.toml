@@ -1,5 +1,5 @@
-# Sign-off of the slice of release 1.2, with gated register-file clocks,
-# tested where it stands in release 1.1's top.
+# Sign-off of the slice of release 1.2, whose register-file clock pins each
+# have a clock gate of their own, tested where it stands in the top.
 include = "signoff/fpk_slice_lp.limits.toml"
 design = "designs/fpk_slice_lp.json"
 
@@ -14,9 +14,9 @@ gds = "build/fpk_slice_lp/final/fpk_slice.gds"
 [power]
 mode = "func"
 
-# Port budgets of the slice, the share of the period that the top takes
-# outside the slice: 706 ps both ways, against the mean arrival at the
-# slice's registers. The driver and load are those of the top's repeaters.
+# Port budgets of the slice, as in release 1.0: 706 ps both ways, against
+# the mean arrival at the slice's registers, with the top's repeaters as
+# driver and load.
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.706]
@@ -53,8 +53,9 @@ sdc = ["constraints/fpk_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/fpk_slice.shift.sdc"]
 
-# Release 1.2's own goal, set before the first run of the new slice: the
-# slice's power at the workload, against 31.72 mW in release 1.1
+# The release's own target: the slice at the workload draws at most
+# 16.0 mW (release 1.1: 31.72 mW), with the register files' clock pins
+# gated by their enables.
 [[goal]]
 figure = "power_mw"
 max = 16.0
