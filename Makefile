@@ -274,6 +274,9 @@ include scripts/own_checks.mk
 # Hand-off views and the whole sign-off
 include scripts/release.mk
 
+# Release 1.2, release 1.1's top with the new slice
+include flow/fpk_top/lp.mk
+
 # Layout pictures of both levels
 include scripts/pictures.mk
 
