@@ -188,14 +188,39 @@ views: final-slice views-slice final-top views-top $(VIEW_NETLISTS) $(filter %.c
 		--csv $(VIEWS)/model_check.csv --text $(VIEWS)/model_check.txt
 	@ls -l $(VIEWS)
 
+# Releases 1.0 and 1.1 as built from the tip
+# Their layouts are rebuilt from the committed files, and must give the
+# files that were signed off.
+RELEASE_1_0_TOP_GDS := e0045d56612efe6e21aaa2df7b2ddd790cdf43731ae41c472f2b254ad9a9c200
+RELEASE_1_0_TOP_DEF := b0deb6b598c46dda8a1f419e06a6e8e87e4384c85830e982af0bcaeaff9ffa81
+RELEASE_1_1_TOP_GDS := 835e68f294e00b2bf57ba7a525523600fda2cfd83b491eb3cb619ec6c280f86a
+RELEASE_1_1_TOP_DEF := 37da656e9c801551cd2ce8fce5ba74fa41624e8943d1e3e0dbd1272c03ea4330
+
+.PHONY: check-release-checksums slice-lp equiv-lp
+
+check-release-checksums:
+	@printf '%s  %s\n' $(RELEASE_1_0_TOP_GDS) $(TOP)/final/fpk_top.gds $(RELEASE_1_0_TOP_DEF) $(TOP)/final/fpk_top.def \
+		$(RELEASE_1_1_TOP_GDS) $(ECO)/final/fpk_top.gds $(RELEASE_1_1_TOP_DEF) $(ECO)/final/fpk_top.def | sha256sum -c
+
+# Release 1.2's slice, through the release 1.0 rules with its own sources
+# and settings
+slice-lp: lp-sources
+	$(LP_MAKE) final-slice views-slice
+
+equiv-lp: lp-sources
+	$(LP_MAKE) equiv-slice equiv-slice-placed
+
 # Whole sign-off
 # Both levels from the committed files to GDS, then the sign-off command on
 # each level in both modes, flat timing and the project's own checks. Every
 # step runs even when an earlier one failed, and the last line counts them.
 # The sign-off's figures are compared with the committed runs/signoff.csv;
 # RECORD=1 renews that file instead, and RELEASE=1 applies the release bars.
+# SHIPPED names the release that is signed off: 1.2, the shipped design, or
+# 1.1, whose run is kept as it was.
 RECORD ?= 0
 RELEASE ?= 0
+SHIPPED ?= 1.2
 
 signoff:
-	THREADS=$(THREADS) RECORD=$(RECORD) RELEASE=$(RELEASE) bash scripts/signoff.sh
+	THREADS=$(THREADS) RECORD=$(RECORD) RELEASE=$(RELEASE) SHIPPED=$(SHIPPED) bash scripts/signoff.sh

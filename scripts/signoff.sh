@@ -1,10 +1,13 @@
 #!/usr/bin/env bash
-# Whole sign-off of the shipped design from the committed files: release
-# 1.0's layouts are built, the release 1.1 ECO is applied to the top, and the
-# slice and the ECO'd top are signed off. Each step runs even when an earlier
-# one failed, so that one run shows every miss; the last line counts them.
-# The slice is signed off before the top, whose level check reads the
-# slice's verdict from the slice's run of this sign-off.
+# Whole sign-off of a release from the committed files. For release 1.2,
+# the shipped design, release 1.0's layouts are built, the release 1.1 ECO is
+# applied to the top and both are held to their checksums, the new slice is
+# built, and the new slice and release 1.1's top with the new slice are
+# signed off. SHIPPED=1.1 runs release 1.1's sign-off as it was: release
+# 1.0's slice and the ECO'd top. Each step runs even when an earlier one
+# failed, so that one run shows every miss; the last line counts them. The
+# slice is signed off before the top, whose level check reads the slice's
+# verdict from the slice's run of this sign-off.
 #
 # By default both levels' figures are compared with the committed
 # runs/signoff.csv (the sign-off's record check), so that a moved figure
@@ -17,6 +20,7 @@ cd "$(dirname "$0")/.."
 threads="${THREADS:-8}"
 record="${RECORD:-0}"
 release="${RELEASE:-0}"
+shipped="${SHIPPED:-1.2}"
 flags=()
 case "${record}" in
   0) ;;
@@ -28,7 +32,11 @@ case "${release}" in
   1) flags+=(--release) ;;
   *) echo "signoff: RELEASE must be 0 or 1, not '${release}'"; exit 2 ;;
 esac
-echo "signoff: commit $(git rev-parse HEAD 2>/dev/null || echo unknown), THREADS=${threads}, RECORD=${record}, RELEASE=${release}"
+case "${shipped}" in
+  1.1 | 1.2) ;;
+  *) echo "signoff: SHIPPED must be 1.1 or 1.2, not '${shipped}'"; exit 2 ;;
+esac
+echo "signoff: commit $(git rev-parse HEAD 2>/dev/null || echo unknown), THREADS=${threads}, RECORD=${record}, RELEASE=${release}, SHIPPED=${shipped}"
 run_start=$SECONDS
 passed=0
 failed=0
@@ -69,30 +77,59 @@ if ! python3 -c 'import pytest' 2>/dev/null; then
     && export PATH="$PWD/build/signoff-python/bin:$PATH"
 fi
 
-step "slice layout and views" make THREADS="${threads}" final-slice views-slice
-# The slice's synthesized and placed netlists against the RTL, by equivalence
-step "slice equivalence with the RTL" make THREADS="${threads}" equiv-slice equiv-slice-placed
-step "release 1.0 top layout" make THREADS="${threads}" final-top
-step "release 1.1 ECO and routed timing" make THREADS="${threads}" final-eco timing-route-eco
-step "hand-off views, abstract equal to release 1.0's" make THREADS="${threads}" views-eco
-step "signoff fpk_slice" verdict build/signoff/fpk_slice.log \
-  signoff run signoff/fpk_slice.toml -j "${threads}" "${flags[@]}"
-# The top's drop analysis loads each slice with the power of the slice's own
-# run, and reads 0 mW without a word when that run is missing or partial.
-slice_power() {
-  python3 -c 'import json, sys
-figures = json.load(open("build/signoff/fpk_slice/report.json"))["figures"]
-power = figures.get("power_mw", 0)
-print(f"slice power for the top: {power} mW")
-sys.exit(0 if power > 0 else 1)'
+# Release 1.1: release 1.0's slice and the ECO'd top
+release_1_1() {
+  step "slice layout and views" make THREADS="${threads}" final-slice views-slice
+  # The slice's synthesized and placed netlists against the RTL, by equivalence
+  step "slice equivalence with the RTL" make THREADS="${threads}" equiv-slice equiv-slice-placed
+  step "release 1.0 top layout" make THREADS="${threads}" final-top
+  step "release 1.1 ECO and routed timing" make THREADS="${threads}" final-eco timing-route-eco
+  step "hand-off views, abstract equal to release 1.0's" make THREADS="${threads}" views-eco
+  step "signoff fpk_slice" verdict build/signoff/fpk_slice.log \
+    signoff run signoff/fpk_slice.toml -j "${threads}" "${flags[@]}"
+  # The top's drop analysis loads each slice with the power of the slice's
+  # own run, and reads 0 mW without a word when that run is missing or
+  # partial.
+  step "slice power for the top" python3 scripts/slice_power.py ready build/signoff/fpk_slice/report.json
+  step "signoff fpk_top_eco" verdict build/signoff/fpk_top_eco.log \
+    signoff run signoff/fpk_top_eco.toml -j "${threads}" "${flags[@]}"
+  step "workload figures on RTL and netlists" make workload-figures \
+    WORKLOAD_RUNS="fpk_slice=build/signoff/fpk_slice fpk_top=build/signoff/fpk_top_eco"
+  step "flat timing" make THREADS="${threads}" flat-timing-eco
+  step "own checks, withdrawn shape included" make THREADS="${threads}" own-checks-eco
 }
-step "slice power for the top" slice_power
-step "signoff fpk_top_eco" verdict build/signoff/fpk_top_eco.log \
-  signoff run signoff/fpk_top_eco.toml -j "${threads}" "${flags[@]}"
-step "workload figures on RTL and netlists" make workload-figures \
-  WORKLOAD_RUNS="fpk_slice=build/signoff/fpk_slice fpk_top=build/signoff/fpk_top_eco"
-step "flat timing" make THREADS="${threads}" flat-timing-eco
-step "own checks, withdrawn shape included" make THREADS="${threads}" own-checks-eco
+
+# Release 1.2: the new slice, and release 1.1's top with it. Every step
+# that reads a slice's sign-off run reads the new slice's.
+release_1_2() {
+  step "release 1.0 slice layout and views" make THREADS="${threads}" final-slice views-slice
+  step "release 1.0 top layout" make THREADS="${threads}" final-top
+  step "release 1.1 ECO" make THREADS="${threads}" final-eco
+  step "release 1.0 and 1.1 checksums" make check-release-checksums
+  step "release 1.2 slice layout and views" make THREADS="${threads}" slice-lp
+  step "release 1.2 slice equivalence with the RTL" make THREADS="${threads}" equiv-lp
+  step "release 1.2 slice clock pins and boundary arcs against release 1.0" make THREADS="${threads}" lp-checks
+  step "release 1.2 top: GDS merge, DEF held to release 1.1's, routed timing" \
+    make THREADS="${threads}" final-lp-top timing-route-lp-top
+  step "hand-off views, abstracts equal to release 1.0's" make THREADS="${threads}" views-lp
+  step "signoff fpk_slice_lp" verdict build/signoff/fpk_slice_lp.log \
+    signoff run signoff/fpk_slice_lp.toml -j "${threads}" "${flags[@]}"
+  step "slice power for the top" python3 scripts/slice_power.py ready build/signoff/fpk_slice_lp/report.json
+  step "signoff fpk_top_lp" verdict build/signoff/fpk_top_lp.log \
+    signoff run signoff/fpk_top_lp.toml -j "${threads}" "${flags[@]}"
+  step "slice power counted by the top" python3 scripts/slice_power.py used \
+    build/signoff/fpk_slice_lp/report.json build/signoff/fpk_top_lp/report.json
+  step "workload figures on RTL and netlists" make workload-figures \
+    WORKLOAD_RUNS="fpk_slice_lp=build/signoff/fpk_slice_lp fpk_top_lp=build/signoff/fpk_top_lp"
+  step "flat timing" make THREADS="${threads}" flat-timing-lp
+  step "own checks, withdrawn shape included" make THREADS="${threads}" own-checks-lp
+}
+
+if [ "${shipped}" = 1.1 ]; then
+  release_1_1
+else
+  release_1_2
+fi
 
 for name in "${failures[@]}"; do
   echo "failed: ${name}"
