@@ -265,6 +265,9 @@ include flow/fpk_top/top.mk
 # Release 1.1, the ECO on the routed top
 include flow/fpk_top/eco.mk
 
+# Release 1.2, the register-file clock gates in the slice
+include lp/lp.mk
+
 # Floorplan and scan targets
 include scripts/checks.mk
 
@@ -279,6 +282,9 @@ include flow/fpk_top/lp.mk
 
 # Layout pictures of both levels
 include scripts/pictures.mk
+
+# Layout of the release 1.2 slice, with gated register-file clocks
+include flow/fpk_slice_lp/lp.mk
 
 # Continuous integration, the README's test command
 .PHONY: ci
