@@ -68,10 +68,12 @@ check-lp-top-def-case: $(TOP_LP)/final/fpk_top.def
 	! { $(call same-top-def,$(ECO)/final/fpk_top.def,$(TOP_LP_DEF_CASE)); } > $(TOP_LP_DEF_CASE:.def=.log) 2>&1
 	grep differ $(TOP_LP_DEF_CASE:.def=.log)
 
+# The bump sites in the configuration must still be those of the top's DEF
 final-lp-top: final-eco
 	$(TOP_LP_MAKE) slice-gds-top
 	$(MAKE) --no-print-directory $(TOP_LP)/final/fpk_top.gds $(TOP_LP)/final/fpk_top.def
 	$(MAKE) --no-print-directory check-lp-top-def-case check-lp-top-def
+	$(TOP_LP_MAKE) power-sources-top
 
 # Timing on the slice views and flat
 timing-route-lp-top: final-lp-top
