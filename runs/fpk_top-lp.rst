@@ -93,10 +93,66 @@ on average. That slice is an early layout of the new clock step, not the
 one that will be signed off, and the boundary arcs of the slice that is
 signed off are held to release 1.0's within 5 ps by the slice's own checks.
 
+A clean build
+-------------
+
+At commit 87231c8, with ``build/`` emptied, the steps of ``make signoff``
+for release 1.2 ran in order on three threads, all but the two sign-off
+runs and the steps that read them, in 28 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - Release 1.0 slice, layout and views
+     - pass
+     - 322 s
+   * - Release 1.0 top
+     - pass
+     - 223 s
+   * - Release 1.1 ECO
+     - pass
+     - 164 s
+   * - Checksums of releases 1.0 and 1.1
+     - GDS ``e0045d56`` and ``835e68f2``, DEF ``b0deb6b5`` and ``37da656e``
+     - 3 s
+   * - New slice, layout and views (``slice-lp``)
+     - pass
+     - 338 s
+   * - New slice's equivalence with the RTL (``equiv-lp``)
+     - pass
+     - 42 s
+   * - New slice against release 1.0 (``lp-checks``)
+     - abstract and clock table pass; boundary arcs fail, 1,044 arcs more
+       than 5 ps worse (slow corner: clock to output +94.8 ps at
+       ``vd_pixels0[3]``, hold +80.1 ps at ``quad_data0[22]``)
+     - 80 s
+   * - Release 1.2 top, its DEF check and routed timing
+     - pass
+     - 107 s
+   * - Hand-off views, both abstracts equal to release 1.0's
+     - pass
+     - 100 s
+   * - Flat timing
+     - pass: setup +11.8 ps, hold +8.9 ps (fast) and +23.8 ps (slow)
+     - 97 s
+   * - Own checks
+     - 7 of 7
+     - 246 s
+
+On that build, sign-off of ``fpk_top_lp`` with ``--only lock,frozen,macros``
+passed 3 of 3 checks (frozen 18 of 18 items, macros 7 of 7), and its early
+run on the top's synthesized netlist passed lock, sdc, constrained and
+exceptions.
+
 What was not run
 ----------------
 
-No sign-off run of ``fpk_slice_lp`` or ``fpk_top_lp`` was made, besides the
-frozen and lock checks of the top on the stand-in. ``make slice-lp`` and the
-top's rules ran here with three threads beside other runs, and the release
-1.0 and 1.1 layouts were taken from an earlier release run's build folder.
+No whole sign-off run of ``fpk_slice_lp`` or ``fpk_top_lp`` was made, so
+the top's power, drop, level check and the slice power step are untried on
+real reports (``scripts/slice_power.py`` was run on release 1.1's reports
+and on its own test cases). The trials ran on three threads beside other
+runs, and the first two took release 1.0 and 1.1's layouts from an earlier
+release run's build folder.
