@@ -147,6 +147,15 @@ passed 3 of 3 checks (frozen 18 of 18 items, macros 7 of 7), and its early
 run on the top's synthesized netlist passed lock, sdc, constrained and
 exceptions.
 
+The same steps, from ``slice-lp`` on, ran again on the slice of commit
+3e2f7ef (its clock step aimed 5 ps earlier), merged into the working tree
+for the trial only. Flat timing then equals release 1.1's (setup +11.8 ps,
+hold +14.3 ps at the fast corner and +29.3 ps at the slow one), the
+register-file clock table passes (16 pins and corners within 10 ps), the
+abstracts and views pass, and the boundary arc comparison still fails with
+1,236 arcs more than 5 ps worse (slow corner: setup +93.5 ps at
+``wb_data1[4]``, clock to output +81.4 ps at ``vd_pixels0[1]``).
+
 What was not run
 ----------------
 
