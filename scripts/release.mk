@@ -216,11 +216,11 @@ equiv-lp: lp-sources
 # step runs even when an earlier one failed, and the last line counts them.
 # The sign-off's figures are compared with the committed runs/signoff.csv;
 # RECORD=1 renews that file instead, and RELEASE=1 applies the release bars.
-# SHIPPED names the release that is signed off: 1.2, the shipped design, or
-# 1.1, whose run is kept as it was.
+# VERSION names the release that is signed off: 1.1, the shipped design,
+# or 1.2, the register-file clock gates, until it is signed off.
 RECORD ?= 0
 RELEASE ?= 0
-SHIPPED ?= 1.2
+VERSION ?= 1.1
 
 signoff:
-	THREADS=$(THREADS) RECORD=$(RECORD) RELEASE=$(RELEASE) SHIPPED=$(SHIPPED) bash scripts/signoff.sh
+	THREADS=$(THREADS) RECORD=$(RECORD) RELEASE=$(RELEASE) VERSION=$(VERSION) bash scripts/signoff.sh

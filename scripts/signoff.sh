@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
-# Whole sign-off of a release from the committed files. For release 1.2,
-# the shipped design, release 1.0's layouts are built, the release 1.1 ECO is
-# applied to the top and both are held to their checksums, the new slice is
-# built, and the new slice and release 1.1's top with the new slice are
-# signed off. SHIPPED=1.1 runs release 1.1's sign-off as it was: release
-# 1.0's slice and the ECO'd top. Each step runs even when an earlier one
+# Whole sign-off of a release from the committed files. For release 1.1,
+# the shipped design and the default, release 1.0's layouts are built, the
+# ECO is applied to the top, and release 1.0's slice and the ECO'd top are
+# signed off. For release 1.2 (VERSION=1.2) release 1.0 and 1.1 are built
+# and held to their checksums, the new slice is built, and the new slice
+# and release 1.1's top with the new slice are signed off. Each step runs even when an earlier one
 # failed, so that one run shows every miss; the last line counts them. The
 # slice is signed off before the top, whose level check reads the slice's
 # verdict from the slice's run of this sign-off.
@@ -20,7 +20,7 @@ cd "$(dirname "$0")/.."
 threads="${THREADS:-8}"
 record="${RECORD:-0}"
 release="${RELEASE:-0}"
-shipped="${SHIPPED:-1.2}"
+version="${VERSION:-1.1}"
 flags=()
 case "${record}" in
   0) ;;
@@ -32,11 +32,11 @@ case "${release}" in
   1) flags+=(--release) ;;
   *) echo "signoff: RELEASE must be 0 or 1, not '${release}'"; exit 2 ;;
 esac
-case "${shipped}" in
+case "${version}" in
   1.1 | 1.2) ;;
-  *) echo "signoff: SHIPPED must be 1.1 or 1.2, not '${shipped}'"; exit 2 ;;
+  *) echo "signoff: VERSION must be 1.1 or 1.2, not '${version}'"; exit 2 ;;
 esac
-echo "signoff: commit $(git rev-parse HEAD 2>/dev/null || echo unknown), THREADS=${threads}, RECORD=${record}, RELEASE=${release}, SHIPPED=${shipped}"
+echo "signoff: commit $(git rev-parse HEAD 2>/dev/null || echo unknown), THREADS=${threads}, RECORD=${record}, RELEASE=${release}, VERSION=${version}"
 run_start=$SECONDS
 passed=0
 failed=0
@@ -125,7 +125,7 @@ release_1_2() {
   step "own checks, withdrawn shape included" make THREADS="${threads}" own-checks-lp
 }
 
-if [ "${shipped}" = 1.1 ]; then
+if [ "${version}" = 1.1 ]; then
   release_1_1
 else
   release_1_2
