@@ -85,10 +85,9 @@ moves no start cell and routes 90 nets again (the ECO's record in
 ``runs/``). On extracted wires the kill merge keeps +11.8 ps of setup slack
 at the slow corner (release 1.0: +12.4 ps), the new logic keeps at least
 +64.6 ps, and hold stays at +14.3 ps at the fast corner, also in flat timing
-across the slices. Release 1.1 is commit 536c8d5, whose release run signed
+across the slices. Release 1.1 is commit 4cd65ae, whose release run signed
 off ``fpk_slice`` and ``fpk_top_eco`` with the release bars and passed every
-step but the withdrawn-shape own check, which was fixed afterwards (README,
-Release 1.1).
+step (README, Release 1.1).
 
 Release 1.0
 -----------

@@ -284,8 +284,8 @@ up to 864b0c2:
 
 ``signoff/pending`` is empty, and ``signoff lock`` passes.
 
-Release 1.1 run
----------------
+Release 1.1 run of 536c8d5
+--------------------------
 
 ``make signoff RELEASE=1`` (8 threads) from a clean checkout of commit
 536c8d5, with ``build/`` empty, rebuilt release 1.0's layouts byte for byte,
@@ -370,3 +370,62 @@ clean run of 43ed208 has not been made.
      - pass, pass
      - 43 added, 0 moved, 90 nets
      - SIGNOFF PASS
+
+Release 1.1 run of 4cd65ae
+--------------------------
+
+``make signoff RELEASE=1`` (8 threads) from a clean checkout of commit
+4cd65ae, with ``build/`` empty and the lock copied in, passed every step:
+``signoff: 11 passed, 0 failed in 160 min``. It rebuilt release 1.0's top
+(GDS ``e0045d56``, DEF ``b0deb6b5``) and the ECO (GDS ``835e68f2``, DEF
+``37da656e``) byte for byte, and the slice's GDS as before (``9f6672a3``).
+Both sign-off runs compared their figures with the committed record and
+found them equal. Two DRC draws and the first layout work of release 1.2
+ran beside it on the other cores, which is why the two sign-off runs took
+longer than in the run of 536c8d5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - Slice layout and views
+     - pass
+     - 206 s
+   * - Equivalence of the slice's synthesized and placed netlists with the RTL
+     - pass, both proved
+     - 34 s
+   * - Release 1.0 top layout
+     - pass
+     - 167 s
+   * - Release 1.1 ECO and routed timing
+     - pass
+     - 140 s
+   * - Hand-off views, the top's abstract equal to release 1.0's
+     - pass, model check within 1.68 ps
+     - 62 s
+   * - Sign-off of ``fpk_slice`` with the release bars (``slice-signoff-11``)
+     - SIGNOFF PASS, 29 passed
+     - 2,793 s
+   * - The slice's power for the top
+     - 31.72 mW
+     - 0 s
+   * - Sign-off of ``fpk_top_eco`` with the release bars (``top-eco-signoff-3``)
+     - SIGNOFF PASS, 31 passed, ``frozen`` 6 of 6, ``goals`` 8 of 8, ``record`` 17 of 17, ``levels`` and ``lock`` passed
+     - 5,986 s
+   * - Workload figures on the RTL and both netlists of both levels
+     - 20 runs read, 0 misses
+     - 0 s
+   * - Flat timing, both modes, slow and fast
+     - 4 runs, 0 misses; +11.8 ps setup, +14.3 ps hold
+     - 39 s
+   * - Own checks
+     - seven of seven passed: scan shift of the slice (2 chains) and the top
+       (16 chains, 4,097 bits), SLVT share, four-state reset on the patched
+       RTL, clock report, floorplan and scan targets, withdrawn shape
+     - 213 s
+
+The figures of both levels are those of the run of 536c8d5 in the table
+above: setup +31.3 and +26.2 ps, hold +16.0 and +13.4 ps, drop 0.31% and
+1.00%, DRC on the release draw and LVS passed.

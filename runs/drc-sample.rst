@@ -167,13 +167,16 @@ kill merge in the north strip to the register file in the west column. The
 draws below ran on the ECO's GDS (``835e68f2…``, which the release 1.1 run
 rebuilt byte for byte), each on 233 windows, and passed with no marker
 outside the rules that stock blocks of the kit also break. Seed 0 is the
-draw of the record run ``top-eco-signoff-1``; seeds 1350 and 3576 were
-picked to reach most ECO windows and ran on 3 cores each beside it::
+draw of the record run ``top-eco-signoff-1`` (and of the release runs'
+``top-eco-signoff-2`` and ``-3``, which drew the same windows); seeds 1350
+and 3576 were picked to reach most ECO windows and ran on 3 cores each
+beside it, and seed 1311, picked to reach the two new-cell windows that
+were left, ran on 3 cores beside the release run of 4cd65ae::
 
   signoff run signoff/fpk_top_eco.toml --only drc --seed SEED -j 3 --out build/drc-sample/top-eco-SEED
   python3 scripts/drc_windows.py --jobs 6 --gds build/fpk_top_eco/final/fpk_top.gds --top fpk_top \
       --targets ECO_WINDOWS 0=build/signoff/fpk_top_eco 1350=build/drc-sample/top-eco-1350 \
-      3576=build/drc-sample/top-eco-3576
+      3576=build/drc-sample/top-eco-3576 1311=build/drc-sample/top-eco-1311
 
 .. list-table::
    :header-rows: 1
@@ -198,25 +201,50 @@ picked to reach most ECO windows and ran on 3 cores each beside it::
      - 120
      - 121,122
      - 10,025 s
+   * - 1311
+     - 22
+     - 142
+     - 126,636
+     - 10,268 s
 
-120 of the 195 ECO windows have been checked, all clean, and 17 of the 19
-that hold new cells. ``drc_windows.py --targets`` fails on the other 75,
-which no draw has reached yet. Two of them hold new cells, (1,16) and
-(1,19), in the west column beside the read data register, and the others
-rerouted wires only. All 75 are::
+142 of the 195 ECO windows have been checked, all clean, among them all 19
+that hold new cells. ``drc_windows.py --targets`` fails on the other 53,
+which hold rerouted wires only and which no draw has reached yet::
 
-  (0,4) (0,5) (1,2) (1,6) (1,9) (1,10) (1,16) (1,19) (2,4) (2,6) (2,7) (2,8)
-  (2,15) (2,17) (2,18) (2,21) (2,23) (3,7) (3,8) (3,9) (3,10) (3,11) (3,14)
-  (4,6) (4,7) (4,8) (4,12) (4,15) (4,16) (4,17) (4,18) (4,19) (4,21) (5,8)
-  (5,9) (5,10) (5,15) (5,21) (5,22) (5,24) (6,11) (6,13) (6,17) (6,19)
-  (6,21) (6,22) (6,23) (7,15) (7,16) (7,17) (7,19) (7,20) (7,21) (8,16)
-  (8,17) (8,18) (9,15) (9,16) (9,18) (9,19) (9,20) (9,21) (9,22) (9,24)
-  (10,17) (10,18) (10,19) (10,20) (10,21) (10,22) (11,19) (11,24) (13,22)
-  (13,23) (14,24)
+  (0,5) (1,2) (1,9) (1,10) (2,4) (2,7) (2,8) (2,15) (2,17) (2,18) (2,21)
+  (2,23) (3,7) (3,8) (3,9) (3,14) (4,8) (4,12) (4,15) (4,16) (4,18) (5,8)
+  (5,9) (5,10) (5,15) (5,21) (5,22) (6,11) (6,13) (6,17) (6,19) (6,22)
+  (6,23) (7,16) (7,17) (7,19) (7,21) (8,16) (8,18) (9,15) (9,16) (9,18)
+  (9,19) (9,20) (9,21) (9,22) (9,24) (10,17) (10,18) (10,21) (10,22)
+  (11,19) (11,24)
 
-Over the whole die the three draws checked 490 of the 1,161 windows of
-release 1.1's top. The draws of release 1.0's top above ran on release
-1.0's GDS; outside the ECO windows the two layouts are the same.
+Whole die
+---------
+
+Outside the ECO's 195 windows the layouts of release 1.0 and 1.1 are the
+same, so a draw on either GDS counts there for both, while inside them a
+draw counts only for the GDS that it read. ``drc_windows.py --list`` wrote
+each draw's windows, and the union was taken by that rule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Draws on its own GDS
+     - Windows checked
+     - Not checked
+   * - Release 1.0 top (``e0045d56``)
+     - seeds 0, 366, 930, 551, 460, 1383
+     - 908 of 1,161
+     - 253
+   * - Release 1.1 top (``835e68f2``)
+     - seeds 0, 1350, 3576, 1311
+     - 903 of 1,161
+     - 258, of them 53 ECO windows
+
+Every draw was clean. A further draw on the release 1.1 GDS, seed 146,
+picked from the layout beforehand to reach 65 of the windows that were
+left, was still running when this was written, and is not counted.
 
 What was not checked
 --------------------

@@ -66,3 +66,5 @@ slice-lp-route-1,fpk_slice_lp,detailed route (first layout of the gated slice; m
 slice-lp-route-2,fpk_slice_lp,detailed route (taps chosen again on legal places; macro clock pins -6.1 to +3.9 ps; 1236 boundary arc tables over 5 ps),21.7,0.0,15.5,17,0,5689
 slice-lp-signoff-1,fpk_slice_lp,sign-off without drc on slice-lp-route-2 (fails record only; power 14.65 mW),34.5,0.0,15.3,,,5689
 slice-lp-drc-1,fpk_slice_lp,sign-off drc only on slice-lp-route-2 (seed 0; 36 of 130 windows; clean),,,,,0,
+slice-signoff-11,fpk_slice,sign-off --release (make signoff RELEASE=1 at 4cd65ae; SIGNOFF PASS; record compared),31.3,0.0,16.0,,0,5579
+top-eco-signoff-3,fpk_top_eco,sign-off --release (make signoff RELEASE=1 at 4cd65ae; SIGNOFF PASS; record compared; run 11 of 11 steps),26.2,0.0,13.4,,0,
