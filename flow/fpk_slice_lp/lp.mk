@@ -13,10 +13,26 @@ LP_MAKE = $(MAKE) --no-print-directory SLICE=$(LP) SLICE_CONFIG=$(LP_CONFIG) \
 	SLICE_SOURCES='$(LP_SLICE_SOURCES)' SLICE_FLOW_TCL='$(LP_FLOW_TCL)' OWN=$(LP)/own \
 	$(addprefix -o ,$(LP_KEEP.$(LP_FROM)))
 
+# Layout of the new slice
+# LP_LAYOUT=eco lays the gates into release 1.0's routed slice
+# (flow/fpk_slice_lp/eco.mk), which keeps release 1.0's port paths and
+# therefore its boundary arcs. LP_LAYOUT=resynthesis lays the patched
+# netlist out again from its floorplan. Both leave their final database,
+# DEF, GDS and views at the same paths, so every later rule reads either.
+LP_LAYOUT ?= eco
+ifeq ($(filter $(LP_LAYOUT),eco resynthesis),)
+$(error LP_LAYOUT is eco or resynthesis, not $(LP_LAYOUT))
+endif
+
 # Every stage of the slice rules counts every flow script among its inputs,
 # so an edit of the clock step would start again at the floorplan. LP_FROM
 # names the stage to start from, and the saved databases before it are kept.
+# The ECO starts at the finish, from the route step's database that it
+# leaves in place.
 LP_FROM ?= floorplan
+ifeq ($(LP_LAYOUT),eco)
+override LP_FROM := final
+endif
 LP_KEEP.cts := $(LP_RESULTS)/2_floorplan.odb $(LP_RESULTS)/3_place.odb
 LP_KEEP.route := $(LP_KEEP.cts) $(LP_RESULTS)/4_cts.odb
 LP_KEEP.final := $(LP_KEEP.route) $(LP_RESULTS)/5_route.odb
@@ -35,9 +51,17 @@ LP_STAGES := synth equiv floorplan place timing cts route final timing-route vie
 $(addprefix lp-,$(LP_STAGES)): lp-%: lp-sources
 	$(LP_MAKE) $*-slice
 
+# The stages that read the routed slice wait for the ECO
+LP_LAYOUT_READY.eco := lp-eco
+LP_LAYOUT_READY.resynthesis := lp-sources
+LP_LAYOUT_READY := $(LP_LAYOUT_READY.$(LP_LAYOUT))
+$(addprefix lp-,final timing-route views scan-shift clock-report): $(LP_LAYOUT_READY)
+
 # The rules below read both slices, so the sub-make, in which the slice
 # is the new one, leaves them out.
 ifneq ($(abspath $(SLICE)),$(abspath $(LP)))
+
+include flow/fpk_slice_lp/eco.mk
 
 # Macro clock pins
 # Arrival and transition of each register-file clock pin, the claim loop
@@ -69,7 +93,7 @@ lp-clock-targets: $(foreach corner,$(LP_CLOCK_CORNERS),$(LP_CLOCKS)/estimate_1.0
 	  head -n 1 $<; grep -h ',clock,' $^; } > $(LP_CLOCK_TARGETS)
 	cat $(LP_CLOCK_TARGETS)
 
-$(foreach corner,$(LP_CLOCK_CORNERS),$(LP)/route/func_$(corner)/timing.rpt) &: lp-sources FORCE
+$(foreach corner,$(LP_CLOCK_CORNERS),$(LP)/route/func_$(corner)/timing.rpt) &: $(LP_LAYOUT_READY) FORCE
 	$(LP_MAKE) timing-route-slice
 
 $(LP_CLOCKS)/release_1.0_%.csv: $(LP_REFERENCE)/route/func_%/timing.rpt scripts/macro_clocks.tcl
@@ -95,7 +119,7 @@ lp-clock-table: $(LP_CLOCK_FILES) scripts/macro_clock_table.py
 LP_VIEW_CORNERS := slow typical fast
 LP_VIEW_FILES := $(LP)/views/fpk_slice.lef $(foreach corner,$(LP_VIEW_CORNERS),$(LP)/views/fpk_slice_$(corner).lib)
 
-$(LP_VIEW_FILES) &: lp-sources FORCE
+$(LP_VIEW_FILES) &: $(LP_LAYOUT_READY) FORCE
 	$(LP_MAKE) views-slice
 
 lp-abstract: $(LP)/views/fpk_slice.lef $(LP_REFERENCE)/views/fpk_slice.lef scripts/same_abstract.py

@@ -1,0 +1,78 @@
+# Release 1.2 slice as an ECO on release 1.0's routed slice
+
+# The gates and their buffers go into a copy of release 1.0's final
+# database, so every port path and every net of the tree that leads to a
+# port register keeps release 1.0's cells and wires. Each step saves its
+# database, and the steps are redone when the content of their inputs
+# changes.
+LP_ECO := $(LP)/eco
+LP_ECO_STEPS := $(LP_ECO)/steps
+LP_ECO_FLOW_TCL := flow/lib/eco.tcl flow/lib/clock.tcl flow/lib/floorplan.tcl flow/fpk_slice_lp/gated_clocks.tcl \
+	$(sort $(wildcard flow/fpk_slice_lp/eco/*.tcl)) flow/fpk_top/eco/route.tcl flow/fpk_top/eco/final.tcl
+LP_ECO_LEFS = $(KIT_TECH_LEF) $(foreach vt,$(CELL_VTS),$(KIT_CELL_LEF.$(vt))) $(KIT_MACRO_LEF.$(OWNER_MACRO))
+LP_ECO_FILL_CELLS := FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+lp_eco_routing = MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M5 MIN_CLK_ROUTING_LAYER=M4
+lp_eco_script = $(call layout-script,$(1),$(LP_ECO_STEPS)/$(2).log,FLOW_LIB_DIR=$(abspath flow/lib) \
+	LP_FLOW_DIR=$(abspath flow/fpk_slice_lp) ECO_OUT_DIR=$(abspath $(LP_ECO_STEPS)) $(3))
+
+# Choice of each pin's clock
+# The pin buffers reach from BUFx4f, which matches the slow edge of the
+# buffer that drove both pins of bank 0, to BUFx16f. The delay buffers stand
+# ahead of the gates where their tap would bring the pins' edge too early,
+# and the strong ones drive a long wire from a tap that leads to a port
+# register.
+LP_ECO_GATE_MASTER := ICGx1_ASAP7_75t_R
+LP_ECO_PIN_BUFFERS := BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R \
+	BUFx16f_ASAP7_75t_R
+LP_ECO_DELAY_BUFFERS := BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R \
+	BUFx12f_ASAP7_75t_R
+LP_ECO_TAP_REACH_UM := 60
+LP_ECO_PORT_TAP_PENALTY_PS := 4
+LP_ECO_TAP_MAX_PORT_REGISTERS := 6
+LP_ECO_ROOM_UM := 6
+LP_ECO_CLOCK_AIM_PS := 0
+
+# The patched synthesis names the gates
+$(LP)/synth/fpk_slice.v: lp-sources FORCE
+	$(LP_MAKE) synth-slice
+
+$(LP_ECO)/start/6_final.odb $(LP_ECO)/start/5_route.sdc &: $(LP_REFERENCE_RESULTS)/6_final.odb
+	@mkdir -p $(LP_ECO)/start
+	cp $(LP_REFERENCE_RESULTS)/6_final.odb $(LP_ECO)/start/6_final.odb
+	cp $(LP_REFERENCE_RESULTS)/5_route.sdc $(LP_ECO)/start/5_route.sdc
+
+$(LP_ECO_STEPS)/steps.sums: $(LP_ECO)/start/6_final.odb $(LP)/synth/fpk_slice.v $(LP_ECO_FLOW_TCL) flow/lib/eco_splice.py \
+		constraints/fpk_slice.func.sdc tools/tools.mk $(KIT_MK) flow/fpk_slice_lp/eco.mk FORCE
+	$(sums)
+
+# 1 and 2 gates, taps and placement, 3 route of the touched nets in a
+# scratch session, 4 splice, fill and supply pins
+$(LP_ECO_STEPS)/4_final.odb: $(LP_ECO_STEPS)/steps.sums
+	@rm -f $(LP_ECO_STEPS)/*.odb $(LP_ECO_STEPS)/*.def $(LP_ECO_STEPS)/*.txt $(LP_ECO_STEPS)/*.spef
+	@mkdir -p $(LP_ECO_STEPS)
+	$(call lp_eco_script,flow/fpk_slice_lp/eco/gates.tcl,gates,ECO_START_DB=$(abspath $(LP_ECO)/start/6_final.odb) \
+		ECO_NETLIST=$(abspath $(LP)/synth/fpk_slice.v) ECO_GATE_MASTER=$(LP_ECO_GATE_MASTER) \
+		ECO_SLOW_LIBS='$(call corner_libs,slow)' ECO_FAST_LIBS='$(call corner_libs,fast)' \
+		ECO_SDC=$(abspath constraints/fpk_slice.func.sdc) ECO_RC=$(KIT_PLATFORM_DIR)/setRC.tcl \
+		ECO_FILL_CELLS='$(LP_ECO_FILL_CELLS)' ECO_RULES=$(KIT_PLATFORM_DIR)/rcx_patterns.rules \
+		ECO_PIN_BUFFERS='$(LP_ECO_PIN_BUFFERS)' ECO_DELAY_BUFFERS='$(LP_ECO_DELAY_BUFFERS)' \
+		ECO_TAP_REACH_UM=$(LP_ECO_TAP_REACH_UM) ECO_PORT_TAP_PENALTY_PS=$(LP_ECO_PORT_TAP_PENALTY_PS) \
+		ECO_TAP_MAX_PORT_REGISTERS=$(LP_ECO_TAP_MAX_PORT_REGISTERS) ECO_ROOM_UM=$(LP_ECO_ROOM_UM) ECO_CLOCK_AIM_PS=$(LP_ECO_CLOCK_AIM_PS) \
+		ECO_OUT_DB=$(abspath $(LP_ECO_STEPS)/2_place.odb) ECO_OUT_DEF=$(abspath $(LP_ECO_STEPS)/2_place.def))
+	$(call lp_eco_script,flow/fpk_top/eco/route.tcl,route,ECO_LEFS='$(LP_ECO_LEFS)' \
+		ECO_IN_DEF=$(abspath $(LP_ECO_STEPS)/2_place.def) ECO_NETS=$(abspath $(LP_ECO_STEPS)/nets_touched.txt) \
+		ECO_OUT_DEF=$(abspath $(LP_ECO_STEPS)/3_route.def) $(lp_eco_routing))
+	$(PYTHON) flow/lib/eco_splice.py --placed $(LP_ECO_STEPS)/2_place.def --routed $(LP_ECO_STEPS)/3_route.def \
+		--nets $(LP_ECO_STEPS)/nets_touched.txt --drc $(LP_ECO_STEPS)/route_drc.rpt --out $(LP_ECO_STEPS)/4_splice.def
+	$(call lp_eco_script,flow/fpk_top/eco/final.tcl,final,ECO_LEFS='$(LP_ECO_LEFS)' \
+		ECO_IN_DEF=$(abspath $(LP_ECO_STEPS)/4_splice.def) ECO_FILL=1 ECO_FILL_CELLS='$(LP_ECO_FILL_CELLS)' \
+		ECO_OUT_DB=$(abspath $@))
+
+# The release 1.0 slice rules finish the ECO's database into its DEF,
+# netlist, GDS and views, from where their route step leaves it. It is
+# copied there only when it changed.
+.PHONY: lp-eco
+lp-eco: $(LP_ECO_STEPS)/4_final.odb $(LP_ECO)/start/5_route.sdc
+	@mkdir -p $(LP_RESULTS)
+	cmp -s $< $(LP_RESULTS)/5_route.odb || cp $< $(LP_RESULTS)/5_route.odb
+	cmp -s $(LP_ECO)/start/5_route.sdc $(LP_RESULTS)/5_route.sdc || cp $(LP_ECO)/start/5_route.sdc $(LP_RESULTS)/5_route.sdc
