@@ -285,11 +285,22 @@ proc place_delay {delay tap place x y} {
     $delay setLocation $x $y
 }
 
-proc structures {tap} {
-    global tap_port_registers
+# Kinds of structure on a tap. The delay net of a macro chosen before can
+# serve as a tap too, so that two macros share one delay buffer and add
+# only one pin to the tree. A delay buffer at a tap's driver drives a long
+# wire, whose estimate ran 15 to 20 ps short when routed 56 um, so it is
+# taken only within a shorter reach.
+proc structures {tap x y} {
+    global tap_port_registers shared_nets unit
+    if {[dict exists $shared_nets [$tap getName]]} {
+        return {{none pin}}
+    }
     set kinds {}
-    foreach delay_master [eco_setting ECO_DELAY_BUFFERS] {
-        lappend kinds [list $delay_master tap]
+    lassign [[net_driver $tap] getAvgXY] found tap_x tap_y
+    if {abs($tap_x - $x) + abs($tap_y - $y) <= [eco_setting ECO_DELAY_REACH_UM] * $unit} {
+        foreach delay_master [eco_setting ECO_DELAY_BUFFERS] {
+            lappend kinds [list $delay_master tap]
+        }
     }
     if {[dict get $tap_port_registers [$tap getName]] == 0} {
         lappend kinds {none pin}
@@ -300,12 +311,33 @@ proc structures {tap} {
     return $kinds
 }
 
+# Miss of the pins of the macros that share a macro's delay buffer, on
+# their chosen pin buffers
+proc sharers_miss {macro_name tap} {
+    global sharers targets bias
+    lassign [eco_setting ECO_CLOCK_AIM_PS] slow_offset fast_offset
+    set miss 0.0
+    if {![dict exists $sharers $macro_name]} {
+        return $miss
+    }
+    foreach entry [dict get $sharers $macro_name] {
+        lassign $entry name
+        lassign [eco_setting ECO_SHARED_BIAS_PS] shared_slow shared_fast
+        set slow [expr {[lindex [scene_clock $name slow] 0] - [dict get $bias [$tap getName] slow] + $shared_slow}]
+        set fast [expr {[lindex [scene_clock $name fast] 0] - [dict get $bias [$tap getName] fast] + $shared_fast}]
+        set slow_aim [expr {[lindex [dict get $targets $name slow] 0] + $slow_offset}]
+        set fast_aim [expr {[lindex [dict get $targets $name fast] 0] + $fast_offset}]
+        set miss [expr {max($miss, abs($slow - $slow_aim), abs($fast - $fast_aim))}]
+    }
+    return $miss
+}
+
 proc choose_macro {macro pass} {
-    global taps bias targets unit choices_made tap_port_registers
+    global taps bias targets unit choices_made tap_port_registers shared_nets sharers port_taps_used
     lassign $macro macro_name delay entries
     set gates [lmap entry $entries {lindex $entry 1}]
     lassign [lindex $entries 0] name gate buffer x y
-    set aim [eco_setting ECO_CLOCK_AIM_PS]
+    lassign [eco_setting ECO_CLOCK_AIM_PS] slow_offset fast_offset
 
     # On legal places the tap and the delay's place stay
     if {$pass eq "legalized"} {
@@ -315,8 +347,11 @@ proc choose_macro {macro pass} {
         set reach [expr {[eco_setting ECO_TAP_REACH_UM] * $unit}]
         set most [eco_setting ECO_TAP_MAX_PORT_REGISTERS]
         set candidates {}
-        foreach tap $taps {
+        foreach tap [concat $taps [lmap name [dict keys $shared_nets] {[ord::get_db_block] findNet $name}]] {
             lassign [[net_driver $tap] getAvgXY] found tap_x tap_y
+            if {[dict exists $port_taps_used [$tap getName]]} {
+                continue
+            }
             if {abs($tap_x - $x) + abs($tap_y - $y) <= $reach && [dict get $tap_port_registers [$tap getName]] <= $most} {
                 lappend candidates $tap
             }
@@ -353,9 +388,10 @@ proc choose_macro {macro pass} {
 
     # Tap and delay, for the gates' clock inputs
     set penalty [eco_setting ECO_PORT_TAP_PENALTY_PS]
+    lassign [eco_setting ECO_SHARED_BIAS_PS] shared_slow shared_fast
     set best ""
     foreach tap $candidates {
-        foreach kind [structures $tap] {
+        foreach kind [structures $tap $x $y] {
             lassign $kind delay_master place
             if {$pass eq "legalized" && $place ne $chosen_place} {
                 continue
@@ -370,10 +406,14 @@ proc choose_macro {macro pass} {
             foreach entry $entries {
                 lassign $entry name gate
                 set clock_pin [string map {\\ {}} [$gate getName]]/CLK
-                set slow_aim [expr {[lindex [dict get $targets $name slow] 0] + $aim}]
-                set fast_aim [expr {[lindex [dict get $targets $name fast] 0] + $aim}]
+                set slow_aim [expr {[lindex [dict get $targets $name slow] 0] + $slow_offset}]
+                set fast_aim [expr {[lindex [dict get $targets $name fast] 0] + $fast_offset}]
                 set slow_clock [expr {[lindex [scene_clock $clock_pin slow] 0] - [dict get $bias [$tap getName] slow]}]
                 set fast_clock [expr {[lindex [scene_clock $clock_pin fast] 0] - [dict get $bias [$tap getName] fast]}]
+                if {[dict exists $shared_nets [$tap getName]]} {
+                    set slow_clock [expr {$slow_clock + $shared_slow}]
+                    set fast_clock [expr {$fast_clock + $shared_fast}]
+                }
                 set pin_best ""
                 foreach stage [dict get $stages $name] {
                     lassign $stage master_name slow_stage fast_stage
@@ -386,6 +426,7 @@ proc choose_macro {macro pass} {
                 set miss [expr {max($miss, $pin_best)}]
                 lappend masters $pin_master
             }
+            set miss [expr {max($miss, [sharers_miss $macro_name $tap])}]
             if {[dict get $tap_port_registers [$tap getName]] > 0} {
                 set miss [expr {$miss + $penalty}]
             }
@@ -402,6 +443,18 @@ proc choose_macro {macro pass} {
         place_delay $delay $tap $place $x $y
     }
     dict set choices_made $macro_name [list $tap $place]
+    if {$pass ne "legalized" && [dict get $tap_port_registers [$tap getName]] > 0} {
+        dict set port_taps_used [$tap getName] 1
+    }
+    if {$pass ne "legalized" && $delay_master ne "none"} {
+        set delay_net [[$delay findITerm Y] getNet]
+        dict set shared_nets [$delay_net getName] $macro_name
+        dict set tap_port_registers [$delay_net getName] 0
+        dict set bias [$delay_net getName] [dict get $bias [$tap getName]]
+    }
+    if {$pass ne "legalized" && [dict exists $shared_nets [$tap getName]]} {
+        dict lappend sharers [dict get $shared_nets [$tap getName]] {*}$entries
+    }
     set lines {}
     foreach entry $entries master_name $masters {
         lassign $entry name gate buffer
@@ -423,7 +476,26 @@ proc choose_macro {macro pass} {
     return $lines
 }
 
+# The macros are taken in the order of the banks given, the one that no
+# tap without port registers reaches in time first, so that the others can
+# share its delay buffer or find taps of their own. A tap that leads to
+# port registers takes one delay buffer at most.
 set choices_made [dict create]
+set shared_nets [dict create]
+set sharers [dict create]
+set port_taps_used [dict create]
+set ordered {}
+foreach bank [eco_setting ECO_BANK_ORDER] {
+    foreach macro $macros {
+        if {[string first "g_bank\[$bank\]" [lindex $macro 0]] >= 0} {
+            lappend ordered $macro
+        }
+    }
+}
+if {[llength $ordered] != [llength $macros]} {
+    error "eco: the bank order [eco_setting ECO_BANK_ORDER] does not name each macro once"
+}
+set macros $ordered
 foreach macro $macros {
     choose_macro $macro at_pin
 }
@@ -622,6 +694,9 @@ eco_write_list $out/cells_added.txt [lmap inst $new_cells {list [$inst getName] 
 eco_write_list $out/cells_removed.txt $removed
 eco_write_list $out/nets_touched.txt $touched
 eco_write_list $out/clocks.txt [concat $choices $final]
+eco_write_list $out/targets.txt [lmap name [lsort [dict keys $targets]] {
+    list $name {*}[dict get $targets $name slow] {*}[dict get $targets $name fast]
+}]
 puts "eco: [llength $new_cells] cells added, [llength $removed] removed, [llength $touched] nets to route"
 
 write_db [eco_setting ECO_OUT_DB]
