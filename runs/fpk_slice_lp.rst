@@ -507,3 +507,266 @@ views' models were not checked against the routed layout (``check_views``),
 and the top was not signed off with the new slice. The macros' timing rests
 on their typical view, derated, so every figure on a macro path, and power
 and drop, are estimates.
+
+ECO on release 1.0's routed slice
+=================================
+
+The layout above meets its clock table but moves the boundary arcs by up to
+93.5 ps, because every port path and the whole tree are new. So the release
+1.2 slice is now also made as an ECO on a copy of release 1.0's final slice
+database (``flow/fpk_slice_lp/eco.mk``, steps in ``flow/fpk_slice_lp/eco/``),
+the way release 1.1 changed the top. ``LP_LAYOUT`` picks the layout, ``eco``
+by default and ``resynthesis`` for the layout above. Both leave their
+database, DEF, GDS and views at the same paths, so ``lp-checks``,
+``lp-views`` and ``signoff/fpk_slice_lp.toml`` read either. The ECO is the
+default because it is the only one of the two whose boundary arcs stay
+within 5 ps of release 1.0's.
+
+Steps
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What it does
+   * - 1, 2 gates
+     - takes the eight gates' names from the patched synthesis
+       (``u_claim.g_bank[b].u_ram.u_read_gate.u_icg`` and ``u_write_gate``),
+       removes release 1.0's buffer of each macro, adds each gate (ENA on the
+       net of ``ren_in`` or ``wen_in``, SE on the test_mode net of the nearest
+       gate), a clock buffer at each pin and a delay buffer where one is
+       chosen, picks taps (below), places the new cells in freed sites with
+       every start cell locked
+   * - 3, 4 route and splice
+     - routes the 37 touched nets in a scratch session with every other net
+       held as special wiring and splices their wiring back
+       (``flow/fpk_top/eco/route.tcl``, ``flow/lib/eco_splice.py``)
+   * - 5 trim
+     - sizes the delay and pin buffers again on extracted wires
+   * - 6, 7
+     - routes and splices the nets of the resized buffers, fills, connects
+       the supplies; release 1.0's slice rules then finish the database
+
+A tap is a net of the ungated register tree. Only the 144 port registers
+carry the boundary arcs, and 57 of the tree's 98 nets lead to none of them,
+so those are taken freely. A net that leads to at most six port registers
+may take one delay buffer placed at its driver, which adds one input pin to
+it. Each choice is the estimate of the new cells and wires, corrected by the
+tap's own estimate error against its routed arrival, that misses release
+1.0's arrival least at the worse corner.
+
+Why the taps are hard to meet
+-----------------------------
+
+The gate (``ICGx1``) takes about 32 ps at the slow corner and 16 ps at the
+fast one, and a pin buffer driving the 25 fF pin another 50 and 24 ps with
+RVT. From release 1.0's tap a gate and a buffer are 15 to 20 ps late at the
+slow corner and only 3 to 6 ps at the fast one, and one level up in the tree
+they are about as early. No tree net has the right arrival at both corners
+near banks 2 and 3. LVT pin and delay buffers, whose delay differs less
+between the corners, took about 10 ps off the slow corner and 3 ps off the
+fast one. Banks 2 and 3 have no tap without port registers that is early
+enough, so bank 2 takes a delay buffer at the driver of
+``clknet_3_3__f_clk`` (six port registers below) and bank 3 shares it.
+
+Runs
+----
+
+All from the same start and patched netlist, checked with ``make
+lp-checks``. Arcs is the worst change of any setup, hold or clock to output
+table, over 1,752 tables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Clock shift (ps)
+     - Arcs (ps)
+   * - ``slice-lp-eco-1``
+     - RVT buffers, a delay buffer at each pin, two on ``clknet_3_3__f_clk``
+     - -0.4 to +16.4
+     - +5.7
+   * - ``slice-lp-eco-2``
+     - LVT buffers allowed, one delay buffer a macro; bank 2 from
+       ``clknet_3_2__f_clk``, 56 um away
+     - -8.3 to +17.0
+     - +3.3
+   * - ``slice-lp-eco-3``
+     - bank 2 shares bank 3's delay buffer
+     - -8.4 to +13.2
+     - +3.3
+   * - ``slice-lp-eco-4``
+     - buffers sized again on extracted wires (step 5)
+     - -9.4 to +13.2
+     - +3.3
+   * - ``slice-lp-eco-5``
+     - bank 2 chosen first, bank 3 shares its delay buffer
+     - -9.4 to +10.6
+     - +3.3
+   * - ``slice-lp-eco-6``
+     - no sharing; bank 3 on a tap without port registers
+     - -9.4 to +17.1
+     - +3.3
+   * - ``slice-lp-eco-7``
+     - no sharing; banks 2 and 3 each a delay buffer on ``clknet_3_3__f_clk``
+     - -9.4 to +1.8
+     - +5.8
+   * - ``slice-lp-eco-8``
+     - as 7, delay buffers of small input pin
+     - -9.9 to +3.7
+     - +7.0
+
+The estimate of a long delay net routed 8 to 20 ps short, and each extra
+input pin on ``clknet_3_3__f_clk`` moved the six port registers below it by
+about 2.5 ps. So the clock table and the arcs pull against each other on
+banks 2 and 3: ``slice-lp-eco-7`` meets the clock table and misses the arcs
+by 0.8 ps, ``slice-lp-eco-5`` meets the arcs and misses the clock table by
+0.6 ps at two pin-corners. The scripts as committed give
+``slice-lp-eco-5`` (DEF ``f1455265``, GDS ``afc6283d``).
+
+Result of ``slice-lp-eco-5``
+----------------------------
+
+``make lp-abstract``: 151 pins and the rest equal to release 1.0's LEF.
+``make lp-arcs``: no table worse than release 1.0's by more than 5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup (ps)
+     - Hold (ps)
+     - Clock to output, late (ps)
+   * - slow
+     - +3.3 (``wb_data1[10]``)
+     - +3.3 (``kill_return[0]``)
+     - +3.2 (``vd_pixels0[1]``)
+   * - typical
+     - +2.4
+     - +2.2
+     - +2.1
+   * - fast
+     - +1.9
+     - +1.7
+     - +1.6
+
+Of the 144 port registers, the six below ``clknet_3_3__f_clk``
+(``kill_return_in[0]`` and ``[1]``, ``vd_pixels0[1]``, ``wb_in_data[5]``,
+``[8]`` and ``[15]``) are clocked 2.9 to 3.0 ps later than in release 1.0 at
+the slow corner, and eight ``wb_in`` registers below the net that lost bank
+1's old buffer 2.4 to 3.4 ps earlier. Every other one moves by less than
+1 ps.
+
+``make lp-clock-table`` (tolerance 10 ps), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Tap, delay, pin buffer
+     - Slow: 1.0 / ECO
+     - Fast: 1.0 / ECO
+     - Transition slow, fast: 1.0 / ECO
+   * - bank 0 ``rclk``
+     - ``clknet_leaf_25_clk``, none, BUFx6f LVT
+     - 311.0 / 303.2
+     - 170.0 / 169.5
+     - 102.3, 46.3 / 44.4, 22.6
+   * - bank 0 ``wclk``
+     - ``clknet_leaf_25_clk``, none, BUFx6f LVT
+     - 311.6 / 302.2
+     - 170.6 / 169.3
+     - 102.4, 46.6 / 46.1, 24.5
+   * - bank 1 ``rclk``
+     - ``clknet_3_1__f_clk``, BUFx4f LVT at the pins, BUFx10
+     - 290.0 / 288.3
+     - 165.1 / 163.6
+     - 57.4, 29.3 / 37.0, 18.7
+   * - bank 1 ``wclk``
+     - as ``rclk``
+     - 290.6 / 288.8
+     - 165.7 / 163.8
+     - 57.6, 29.8 / 37.0, 18.6
+   * - bank 2 ``rclk``
+     - ``clknet_3_3__f_clk``, BUFx12f LVT at its driver, BUFx10 LVT
+     - 287.5 / 292.5
+     - 165.1 / 171.8
+     - 39.1, 23.3 / 30.3, 16.3
+   * - bank 2 ``wclk``
+     - as ``rclk``
+     - 288.1 / **298.7**
+     - 165.7 / 174.3
+     - 39.5, 23.8 / 30.4, 16.3
+   * - bank 3 ``rclk``
+     - bank 2's delay buffer, BUFx6f LVT
+     - 288.1 / 296.5
+     - 161.3 / **171.6**
+     - 56.8, 28.5 / 44.9, 23.0
+   * - bank 3 ``wclk``
+     - as ``rclk``
+     - 288.7 / 293.4
+     - 161.9 / 170.2
+     - 57.0, 29.0 / 44.0, 22.4
+
+Bank 2's write clock at the slow corner (+10.6 ps) and bank 3's read clock
+at the fast corner (+10.3 ps) are outside the 10 ps. No transition is
+slower than release 1.0's. The paths at stake, on the routed layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Corner
+     - Release 1.0 (ps)
+     - ECO (ps)
+   * - claim loop (``u_claim.stage_b_candidates[3]``)
+     - slow
+     - +124.9
+     - +136.4
+   * - claim loop
+     - fast
+     - +461.4
+     - +463.2
+   * - hold at the macros' inputs
+     - fast
+     - +32.8
+     - +32.1
+   * - hold at the macros' inputs
+     - slow
+     - +137.0
+     - +139.8
+   * - setup at a gate's enable
+     - slow
+     -
+     - +251.4
+   * - hold at a gate's enable
+     - fast
+     -
+     - +141.3
+
+``make lp-timing-route`` (extracted, one session a mode and corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup, func slow (ps)
+     - Hold, worst (ps)
+   * - release 1.0 (``slice-route-7``)
+     - +23.1
+     - +17.3
+   * - ``slice-lp-eco-5``
+     - +23.2
+     - +10.1
+
+The worst hold, at the fast corner, is now between two in-flight entries
+(``g_entry[49].quad_location[1]`` to ``g_entry[29].quad_age[9]``), whose
+capture clock runs through ``clknet_leaf_27_clk``, the net that lost bank 2's
+old buffer and was routed again. No hold buffer was added.
+
+The ECO adds 18 cells (eight gates, eight pin buffers, two delay buffers)
+and removes release 1.0's four macro buffers, routes 37 nets and then 10
+again after step 5, with no router violation. Every start cell stays where
+it was. No flip-flop is added, so the scan chains are release 1.0's.

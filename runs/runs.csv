@@ -66,3 +66,6 @@ slice-lp-route-1,fpk_slice_lp,detailed route (first layout of the gated slice; m
 slice-lp-route-2,fpk_slice_lp,detailed route (taps chosen again on legal places; macro clock pins -6.1 to +3.9 ps; 1236 boundary arc tables over 5 ps),21.7,0.0,15.5,17,0,5689
 slice-lp-signoff-1,fpk_slice_lp,sign-off without drc on slice-lp-route-2 (fails record only; power 14.65 mW),34.5,0.0,15.3,,,5689
 slice-lp-drc-1,fpk_slice_lp,sign-off drc only on slice-lp-route-2 (seed 0; 36 of 130 windows; clean),,,,,0,
+slice-lp-eco-1,fpk_slice_lp,ECO on release 1.0's routed slice (RVT buffers; macro clock pins -0.4 to +16.4 ps; arcs +5.7 ps),,,,,0,
+slice-lp-eco-5,fpk_slice_lp,ECO on release 1.0's routed slice (LVT buffers; banks 2 and 3 on one delay buffer; macro clock pins -9.4 to +10.6 ps; arcs within 3.3 ps),23.2,0.0,10.1,,0,
+slice-lp-eco-7,fpk_slice_lp,ECO on release 1.0's routed slice (a delay buffer each for banks 2 and 3; macro clock pins -9.4 to +1.8 ps; arcs +5.8 ps),,,,,0,
