@@ -770,3 +770,76 @@ The ECO adds 18 cells (eight gates, eight pin buffers, two delay buffers)
 and removes release 1.0's four macro buffers, routes 37 nets and then 10
 again after step 5, with no router violation. Every start cell stays where
 it was. No flip-flop is added, so the scan chains are release 1.0's.
+
+Sign-off of the ECO
+-------------------
+
+``slice-lp-eco-signoff-1``, on ``slice-lp-eco-5``::
+
+  signoff run signoff/fpk_slice_lp.toml -j 6 --out /var/cache/lp-eco-so/slice-lp-eco-1 --only (every check but drc)
+
+ended ``SIGNOFF PARTIAL fpk_slice_lp (not signed off): 27 passed; open:
+record; not run: drc``. The ``equiv`` check proved the ECO's netlist equal
+to the patched synthesis, and ``rtl`` matched it to the patched RTL (one of
+11,875 points, ``u_claim.stage_a_word_valid``, on random cycles, as for the
+re-layout). The bench, gate-level runs, mutants, routing, LVS, slack, clocks,
+power and drop passed. ``record`` is open because ``runs/signoff.csv`` has
+no row of ``fpk_slice_lp`` yet, and DRC was left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (``slice-signoff-10``)
+     - Re-layout (``slice-lp-signoff-1``)
+     - ECO (``slice-lp-eco-signoff-1``)
+   * - Setup slack, func, slow
+     - +31.3 ps
+     - +34.5 ps
+     - +30.8 ps
+   * - Hold slack, worst
+     - +16.0 ps
+     - +15.3 ps
+     - +9.3 ps
+   * - Port skew
+     - 15.8 ps
+     - 15.4 ps
+     - 12.9 ps
+   * - Clock latency, slow
+     - 291.6 ps
+     - 305.9 ps
+     - 292.8 ps
+   * - Worst static drop
+     - 2.20 mV
+     - 0.86 mV
+     - 0.91 mV (0.13%)
+   * - Cell area
+     - 4,601 um2
+     - 4,711 um2
+     - 4,604 um2
+   * - Power under the workload
+     - 31.72 mW
+     - 14.65 mW
+     - 14.46 mW
+
+Power by sign-off's split, in mW: register files 26.83, 9.65 and 9.65,
+clock tree 1.20, 1.26 and 1.13, flip-flops 0.75, 0.75 and 0.75, logic 2.94,
+2.99 and 2.94 (release 1.0, re-layout, ECO). The ECO keeps release 1.0's
+cells but for 18 added and four removed, so its cell area is within 3 um2
+of release 1.0's.
+
+Hold is 6.7 ps tighter than release 1.0's, in the in-flight table at the
+fast corner, as in the slice's own timing above. Flat timing of a slice in
+the top read hold 4 to 6 ps worse than the slice alone in release 1.0, so
+this margin must be checked in the top's flat timing with the ECO's netlist
+and parasitics, which has not been run.
+
+Not checked
+-----------
+
+DRC has not been drawn on the ECO's GDS. The windows that hold the 18 new
+cells and the 47 nets routed again must be drawn, and the pending list says
+so. The top was not signed off or timed flat with the ECO slice. The scan
+shift simulation and ``make lp-clock-report`` were not run on it, although
+the chains are release 1.0's. The figures on macro paths, power and drop
+rest on the register file's typical view and are estimates.

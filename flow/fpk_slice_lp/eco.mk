@@ -1,10 +1,11 @@
 # Release 1.2 slice as an ECO on release 1.0's routed slice
 
 # The gates and their buffers go into a copy of release 1.0's final
-# database, so every port path and every net of the tree that leads to a
-# port register keeps release 1.0's cells and wires. Each step saves its
-# database, and the steps are redone when the content of their inputs
-# changes.
+# database, so every port path keeps release 1.0's cells and wires, and of
+# the tree's nets that lead to port registers only the one that feeds a
+# delay buffer and the one that loses bank 1's old buffer are routed again.
+# Each step saves its database, and the steps are redone when the content
+# of their inputs changes.
 LP_ECO := $(LP)/eco
 LP_ECO_STEPS := $(LP_ECO)/steps
 LP_ECO_FLOW_TCL := flow/lib/eco.tcl flow/lib/clock.tcl flow/lib/floorplan.tcl flow/fpk_slice_lp/gated_clocks.tcl \

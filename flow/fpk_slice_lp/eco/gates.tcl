@@ -43,8 +43,8 @@ set_propagated_clock [all_clocks]
 
 # Port registers
 # The top's paths to and from the slice end at the registers that a port
-# reaches without a register between. Their clocks must not move, so no tap
-# is taken from a net of the tree that leads to one of them.
+# reaches without a register between. Their clocks must not move, so a net
+# of the tree that leads to one of them is tapped only with care (below).
 set port_registers [dict create]
 foreach port [concat [all_inputs] [all_outputs]] {
     if {[get_full_name $port] in {clk scan_en test_mode}} {
