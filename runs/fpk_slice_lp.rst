@@ -624,7 +624,8 @@ about 2.5 ps. So the clock table and the arcs pull against each other on
 banks 2 and 3: ``slice-lp-eco-7`` meets the clock table and misses the arcs
 by 0.8 ps, ``slice-lp-eco-5`` meets the arcs and misses the clock table by
 0.6 ps at two pin-corners. The scripts as committed give
-``slice-lp-eco-5`` (DEF ``f1455265``, GDS ``afc6283d``).
+``slice-lp-eco-5`` (DEF ``f1455265``, GDS ``afc6283d``). Run again from
+its start, the ECO gave the same final database byte for byte.
 
 Result of ``slice-lp-eco-5``
 ----------------------------
