@@ -233,8 +233,9 @@ Release 1.2 review
 Release 1.2 gates each register-file clock pin of the slice with the enable
 of its port, to save the macros' clock-pin power. Its plan was reviewed in
 one round, against the requirements, the plan and the released design, by
-readings that had no part in the plan. The rows below are the findings on
-the slice's RTL and its verification.
+readings that had no part in the plan. The rows below give each finding,
+its fix and what covers it so far. Release 1.2 is not signed off yet, and
+a row whose cover is still open says so.
 
 .. list-table::
    :header-rows: 1
@@ -245,6 +246,26 @@ the slice's RTL and its verification.
      - Severity
      - Fix
      - Covered by
+   * - LP-1
+     - Release 1.0's clock step takes every register-file clock pin off its net and hangs both pins of a macro on one buffer of the register tree. With a gate in front of each pin it stops, or it undoes the gating, so the power stays and ``rtl`` fails.
+     - Serious
+     - The new slice has clock steps of its own and leaves release 1.0's scripts as they are. Made as an ECO on release 1.0's routed slice (the default), it removes release 1.0's four macro buffers and puts each gate, with its own pin buffer, on a chosen net of the tree. Laid out again, its clock step takes the gates off the tree before it is built and places them at their pins after.
+     - The sign-off's ``rtl`` and ``equiv`` checks of ``fpk_slice_lp`` passed on both layouts (``slice-lp-signoff-2``, ``slice-lp-eco-signoff-1``), and the power fell to 14.46 mW. The top's GDS of releases 1.0 and 1.1 rebuilt to their checksums in a clean build of the release 1.2 rules (``runs/fpk_top-lp.rst``). No whole release 1.2 run yet
+   * - LP-2
+     - An ``ICGx1`` driving a macro clock pin adds about 190 ps at the slow corner, so the claim loop fails and the macros' write hold grows.
+     - Serious
+     - Each gate drives its pin through a clock buffer of its own at the pin, and taps the tree where the pin arrives within 10 ps of release 1.0, with no slower transition.
+     - ``make lp-clock-table`` on the ECO (``slice-lp-eco-5``): 14 of 16 pin-corners within 10 ps and no transition slower; bank 2 ``wclk`` (+10.6 ps, slow) and bank 3 ``rclk`` (+10.3 ps, fast) miss and stand in the pending list. Claim loop +136.4 ps (release 1.0 +124.9), macro input hold +32.1 ps (+32.8) (``runs/fpk_slice_lp.rst``)
+   * - LP-3
+     - A top ECO to mend a boundary path could never pass the top's ``[frozen]`` table, which keeps everything.
+     - Serious
+     - The top is not changed. Each boundary arc of the new slice stays within 5 ps of release 1.0's. A slice laid out again moved 1,236 of the 1,752 arc tables by more than 5 ps (up to 93.5 ps), so the slice is made as an ECO on release 1.0's routed slice, which keeps the port paths.
+     - ``make lp-arcs`` on ``slice-lp-eco-5``: every table within 3.3 ps; on the re-layout it fails. Flat timing of the top with the new slice: see ``runs/fpk_top-lp.rst``. The top's sign-off with the new slice has not run
+   * - LP-4
+     - The steps of ``make signoff`` that read the slice's sign-off run read release 1.0's, so the block's power would count each slice at 31.72 mW or at 0 mW.
+     - Serious
+     - ``make signoff VERSION=1.2`` reads ``fpk_slice_lp``'s run in the slice-power guard, the top's configuration and the workload figures, and checks after the top's run that its power report counted each slice with that run's power.
+     - ``scripts/slice_power.py`` and its test. No run of ``fpk_top_lp`` yet
    * - LP-5
      - The sign-off draws its mutants from the RTL and counts one as caught only when a bench run fails. A gate held shut loses reads or writes and is caught, but a gate held open changes no output, so it is proved equivalent or survives.
      - Minor
@@ -255,6 +276,11 @@ the slice's RTL and its verification.
      - Minor
      - No flip-flop is added. The enables are the read and write enables that already drive ``ren_in`` and ``wen_in``. The cycle-for-cycle claim is made for functional mode.
      - ``make trace-compare-lp`` (the port traces of all twelve runs equal release 1.1's, with ``test_mode`` at 0), the flip-flop count of the new slice's synthesis against release 1.0's (``runs/lp-bench.rst``)
+   * - LP-7
+     - The new slice is placed and routed again, so release 1.0's DRC draws do not cover it.
+     - Minor
+     - Every slice window is drawn at least once on the new slice's GDS, with seeds picked from the layout beforehand.
+     - Open: the re-layout's GDS had one draw (36 of 130 windows, clean), the ECO's GDS none
    * - LP-8
      - Every gate is forced open in shift and in test mode, so an assertion that a gated clock pulses only with its enable fails there.
      - Minor

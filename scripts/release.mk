@@ -202,10 +202,10 @@ check-release-checksums:
 	@printf '%s  %s\n' $(RELEASE_1_0_TOP_GDS) $(TOP)/final/fpk_top.gds $(RELEASE_1_0_TOP_DEF) $(TOP)/final/fpk_top.def \
 		$(RELEASE_1_1_TOP_GDS) $(ECO)/final/fpk_top.gds $(RELEASE_1_1_TOP_DEF) $(ECO)/final/fpk_top.def | sha256sum -c
 
-# Release 1.2's slice, through the release 1.0 rules with its own sources
-# and settings
-slice-lp: lp-sources
-	$(LP_MAKE) final-slice views-slice
+# Release 1.2's slice, made as LP_LAYOUT says (an ECO on release 1.0's
+# routed slice by default), finished by the release 1.0 rules with its own
+# sources and settings
+slice-lp: lp-final lp-views
 
 equiv-lp: lp-sources
 	$(LP_MAKE) equiv-slice equiv-slice-placed
