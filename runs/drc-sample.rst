@@ -170,13 +170,16 @@ outside the rules that stock blocks of the kit also break. Seed 0 is the
 draw of the record run ``top-eco-signoff-1`` (and of the release runs'
 ``top-eco-signoff-2`` and ``-3``, which drew the same windows); seeds 1350
 and 3576 were picked to reach most ECO windows and ran on 3 cores each
-beside it, and seed 1311, picked to reach the two new-cell windows that
-were left, ran on 3 cores beside the release run of 4cd65ae::
+beside it. Seed 1311, picked to reach the two new-cell windows that were
+left, and seed 146, picked to reach the most windows of the whole die that
+no draw had checked, ran on 3 cores each beside the release run of
+4cd65ae::
 
   signoff run signoff/fpk_top_eco.toml --only drc --seed SEED -j 3 --out build/drc-sample/top-eco-SEED
   python3 scripts/drc_windows.py --jobs 6 --gds build/fpk_top_eco/final/fpk_top.gds --top fpk_top \
       --targets ECO_WINDOWS 0=build/signoff/fpk_top_eco 1350=build/drc-sample/top-eco-1350 \
-      3576=build/drc-sample/top-eco-3576 1311=build/drc-sample/top-eco-1311
+      3576=build/drc-sample/top-eco-3576 1311=build/drc-sample/top-eco-1311 \
+      146=build/drc-sample/top-eco-146
 
 .. list-table::
    :header-rows: 1
@@ -206,17 +209,20 @@ were left, ran on 3 cores beside the release run of 4cd65ae::
      - 142
      - 126,636
      - 10,268 s
+   * - 146
+     - 14
+     - 156
+     - 118,251
+     - 9,563 s
 
-142 of the 195 ECO windows have been checked, all clean, among them all 19
-that hold new cells. ``drc_windows.py --targets`` fails on the other 53,
+156 of the 195 ECO windows have been checked, all clean, among them all 19
+that hold new cells. ``drc_windows.py --targets`` fails on the other 39,
 which hold rerouted wires only and which no draw has reached yet::
 
-  (0,5) (1,2) (1,9) (1,10) (2,4) (2,7) (2,8) (2,15) (2,17) (2,18) (2,21)
-  (2,23) (3,7) (3,8) (3,9) (3,14) (4,8) (4,12) (4,15) (4,16) (4,18) (5,8)
-  (5,9) (5,10) (5,15) (5,21) (5,22) (6,11) (6,13) (6,17) (6,19) (6,22)
-  (6,23) (7,16) (7,17) (7,19) (7,21) (8,16) (8,18) (9,15) (9,16) (9,18)
-  (9,19) (9,20) (9,21) (9,22) (9,24) (10,17) (10,18) (10,21) (10,22)
-  (11,19) (11,24)
+  (0,5) (1,2) (1,9) (1,10) (2,7) (2,8) (2,15) (2,17) (2,18) (2,21) (3,7)
+  (3,8) (3,9) (3,14) (4,8) (4,16) (4,18) (5,8) (5,9) (5,10) (5,15) (5,21)
+  (5,22) (6,11) (6,13) (6,23) (7,16) (7,19) (8,16) (8,18) (9,16) (9,18)
+  (9,20) (9,21) (9,24) (10,17) (10,18) (10,22) (11,24)
 
 Whole die
 ---------
@@ -235,16 +241,16 @@ each draw's windows, and the union was taken by that rule:
      - Not checked
    * - Release 1.0 top (``e0045d56``)
      - seeds 0, 366, 930, 551, 460, 1383
-     - 908 of 1,161
-     - 253
+     - 949 of 1,161
+     - 212
    * - Release 1.1 top (``835e68f2``)
-     - seeds 0, 1350, 3576, 1311
-     - 903 of 1,161
-     - 258, of them 53 ECO windows
+     - seeds 0, 1350, 3576, 1311, 146
+     - 958 of 1,161
+     - 203, of them 39 ECO windows
 
-Every draw was clean. A further draw on the release 1.1 GDS, seed 146,
-picked from the layout beforehand to reach 65 of the windows that were
-left, was still running when this was written, and is not counted.
+Every draw was clean. Seed 146 checked 55 windows of release 1.1's top that
+no draw had reached. A further draw, seed 2104, was stopped unfinished to
+free cores and is not counted.
 
 What was not checked
 --------------------
