@@ -196,5 +196,7 @@ What is not checked here
 ------------------------
 
 The sign-off DRC runs on a draw of windows. 195 of the top's 1,161 windows
-hold a new cell (18) or a wire of a routed net (``scripts/eco_windows.py``).
-``runs/drc-sample.rst`` lists the draws that reached them.
+hold a new cell (19) or a wire of a routed net (``scripts/eco_windows.py``).
+``runs/drc-sample.rst`` lists the draws that reached them: five clean draws
+checked 156, all 19 with new cells among them, and 39 with rerouted wires
+only are not checked.
