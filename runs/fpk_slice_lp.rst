@@ -831,16 +831,40 @@ of release 1.0's.
 
 Hold is 6.7 ps tighter than release 1.0's, in the in-flight table at the
 fast corner, as in the slice's own timing above. Flat timing of a slice in
-the top read hold 4 to 6 ps worse than the slice alone in release 1.0, so
-this margin must be checked in the top's flat timing with the ECO's netlist
-and parasitics, which has not been run.
+the top read hold 4 to 6 ps worse than the slice alone in release 1.0.
+``make flat-timing-lp`` in the project's build, with the ECO's netlist and
+parasitics in release 1.1's top, gives setup +11.8 ps (slow) and hold
++10.1 ps (fast) and +37.7 ps (slow), against release 1.1's +11.8, +14.3
+and +39.4 ps.
+
+Recorded sign-off
+-----------------
+
+``slice-lp-eco-signoff-2`` ran ``signoff run signoff/fpk_slice_lp.toml -j 8
+--record`` on the ECO's layout built in the project's build folder (DEF
+``f1455265``, GDS ``afc6283d``), DRC included. It wrote the figures of
+``fpk_slice_lp`` to ``runs/signoff.csv``::
+
+  PASS  drc          3 of 3 items passed
+          note: the deck ran on 36 of the die's 130 windows; --seed draws others
+          note: 17653 markers lie in 8 rules that stock blocks break too, and are not judged
+  PASS  goals        3 of 3 items passed
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  figures: ... power_mw=14.464 period_ns=1.176 setup_slack_ns=0.03082 hold_slack_ns=0.009314 ...
+  SIGNOFF PASS fpk_slice_lp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Power 14.46 mW (register files 9.65, clock tree 1.13, flip-flops 0.75,
+logic 2.94), static drop 0.13%. The run did not apply the release bars,
+which would fail on the open items of the pending list.
 
 Not checked
 -----------
 
-DRC has not been drawn on the ECO's GDS. The windows that hold the 18 new
-cells and the 47 nets routed again must be drawn, and the pending list says
-so. The top was not signed off or timed flat with the ECO slice. The scan
-shift simulation and ``make lp-clock-report`` were not run on it, although
-the chains are release 1.0's. The figures on macro paths, power and drop
-rest on the register file's typical view and are estimates.
+One DRC draw (seed 0, in the recorded run) reached 36 of the ECO slice's
+130 windows, clean; further draws with seeds picked from the layout
+beforehand were running at the time of writing and are not counted. The
+slice's configuration has no ``[frozen]`` table, because it serves both
+layouts, so sign-off does not hold the ECO to its start. The scan shift
+simulation and ``make lp-clock-report`` were not run on the ECO slice,
+although its chains are release 1.0's. The figures on macro paths, power
+and drop rest on the register file's typical view and are estimates.

@@ -73,3 +73,4 @@ slice-lp-eco-1,fpk_slice_lp,ECO on release 1.0's routed slice (RVT buffers; macr
 slice-lp-eco-5,fpk_slice_lp,ECO on release 1.0's routed slice (LVT buffers; banks 2 and 3 on one delay buffer; macro clock pins -9.4 to +10.6 ps; arcs within 3.3 ps),23.2,0.0,10.1,,0,
 slice-lp-eco-7,fpk_slice_lp,ECO on release 1.0's routed slice (a delay buffer each for banks 2 and 3; macro clock pins -9.4 to +1.8 ps; arcs +5.8 ps),,,,,0,
 slice-lp-eco-signoff-1,fpk_slice_lp,sign-off without drc on slice-lp-eco-5 (record open only; power 14.46 mW),30.8,0.0,9.3,,,4604
+slice-lp-eco-signoff-2,fpk_slice_lp,sign-off with --record on slice-lp-eco-5 in the project's build (SIGNOFF PASS; 28 passed with drc on 36 of 130 windows; power 14.46 mW),30.8,0.0,9.3,,0,4604
