@@ -252,6 +252,46 @@ Every draw was clean. Seed 146 checked 55 windows of release 1.1's top that
 no draw had reached. A further draw, seed 2104, was stopped unfinished to
 free cores and is not counted.
 
+Slice of release 1.2
+--------------------
+
+The slice of release 1.2 is an ECO on release 1.0's routed slice, so its
+GDS (``afc6283d…``, ``slice-lp-eco-5``) differs from release 1.0's in the
+windows of its 18 new cells and rerouted nets. Every slice window is drawn
+on it again, with seeds picked from its layout beforehand as for release
+1.0 (14 draws were estimated to reach all 130)::
+
+  signoff run signoff/fpk_slice_lp.toml --only drc --seed SEED -j 2 --out build/drc-sample/slice-lp-SEED
+  python3 scripts/drc_windows.py --jobs 2 --gds build/fpk_slice_lp/final/fpk_slice.gds --top fpk_slice \
+      0=build/signoff/fpk_slice_lp SEED=build/drc-sample/slice-lp-SEED ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Windows not checked before
+     - Checked so far
+     - Markers in the stock blocks' rules
+     - Time
+   * - 0 (``slice-lp-eco-signoff-2``)
+     - 36
+     - 36
+     - 17,653
+     -
+   * - 30688
+     - 31
+     - 67
+     - 17,410
+     - 1,642 s
+   * - 6167
+     - 19
+     - 86
+     - 16,591
+     - 1,634 s
+
+Every draw was clean. 86 of the 130 windows have been checked; the other
+44 have not, and further draws are left to the release 1.2 work.
+
 What was not checked
 --------------------
 
