@@ -280,7 +280,7 @@ a row whose cover is still open says so.
      - The new slice is placed and routed again, so release 1.0's DRC draws do not cover it.
      - Minor
      - Every slice window is drawn at least once on the new slice's GDS, with seeds picked from the layout beforehand.
-     - Open: the re-layout's GDS had one draw (36 of 130 windows, clean), the ECO's GDS none
+     - Open: three clean draws on the ECO slice's GDS checked 86 of the 130 windows (``runs/drc-sample.rst``); the other 44 are not drawn yet
    * - LP-8
      - Every gate is forced open in shift and in test mode, so an assertion that a gated clock pulses only with its enable fails there.
      - Minor
