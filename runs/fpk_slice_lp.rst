@@ -857,6 +857,143 @@ Power 14.46 mW (register files 9.65, clock tree 1.13, flip-flops 0.75,
 logic 2.94), static drop 0.13%. The run did not apply the release bars,
 which would fail on the open items of the pending list.
 
+Hold: the tap net that was routed again
+---------------------------------------
+
+``slice-lp-eco-5`` lost 7.2 ps of hold against release 1.0 at the fast
+corner (+10.1 against +17.3 ps in ``make lp-timing-route``; +9.3 against
++16.0 ps at sign-off). ``make lp-hold-trace`` (``scripts/hold_trace.tcl``)
+takes the new slice's five worst hold paths and times the same pairs of
+registers in both layouts, with both clock paths expanded and every clock
+net on them listed with its loads, its pin and wire capacitance and its
+routed length. All five are scan links in the in-flight table whose
+capture clock runs through ``clknet_leaf_27_clk`` to the clock gate of
+entry 29 or 57. The launch clock and the data path are the same in both
+layouts to 0.1 ps. The capture clock, fast corner, in ps (the gate's
+figure holds the wire from the leaf buffer to the gate's clock pin):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Release 1.0
+     - ``slice-lp-eco-5``
+   * - ``clkbuf_3_3__f_clk`` (4 loads; 5 with bank 2's delay buffer)
+     - 27.9
+     - 28.6
+   * - ``clkbuf_leaf_27_clk`` (load 41.0 fF; 39.2 fF)
+     - 24.7
+     - 22.9
+   * - wire and gate ``g_entry[29].u_quad_gate``
+     - 21.0
+     - 33.6
+   * - wire and gate ``g_entry[57].u_quad_gate``
+     - 20.5
+     - 33.0
+   * - at the register (entry 29)
+     - 176.1
+     - 187.8
+
+The cause is the net's new route. Release 1.0's buffer of bank 2 hung on
+``clknet_leaf_27_clk``. The ECO took it away, which lightened the net
+(13 to 12 loads, 41.0 to 39.2 fF) and made its buffer 1.8 ps faster, and
+routed the net again in the scratch session, with every other net held.
+The new route was shorter in all (48.7 against 55.4 um) but reached the
+two gates by a longer way: the stage from the leaf buffer's output through
+the wire and the gate took 12.5 to 12.6 ps more, with the gate's own load
+and output slew unchanged. The extra load on ``clknet_3_3__f_clk`` (bank
+2's delay buffer, the tap move) added 0.7 ps.
+
+The ECO now leaves bank 2's old buffer (``BUFx24``) where it was, on
+``clknet_leaf_27_clk``, with its output open (``LP_ECO_KEEP_LOAD_BANKS`` in
+``flow/fpk_slice_lp/eco.mk``). The net keeps release 1.0's load and wiring
+and is not routed again; the ECO routes 36 nets in its first pass, against
+37. The run is ``slice-lp-eco-9`` (DEF ``917abe93``, GDS ``a0271c68``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (fast corner, ps)
+     - Release 1.0
+     - ``slice-lp-eco-5``
+     - ``slice-lp-eco-9``
+   * - worst hold, ``make lp-timing-route``
+     - +17.3
+     - +10.1
+     - +17.2
+   * - ``g_entry[49].quad_location[1]`` to ``g_entry[29].quad_age[9]``
+     - +21.8
+     - +10.1
+     - +19.9
+   * - ``g_entry[73].quad_age[3]`` to ``g_entry[57].quad_age[3]``
+     - +20.2
+     - +12.3
+     - +20.3
+   * - ``g_entry[72].quad_age[2]`` to ``g_entry[57].quad_location[4]``
+     - +21.0
+     - +13.5
+     - +21.0
+   * - ``location_match[29]`` to ``g_entry[29].quad_age[10]``
+     - +26.8
+     - +15.3
+     - +25.1
+   * - ``location_match[57]`` to ``g_entry[57].quad_age[1]``
+     - +26.9
+     - +15.8
+     - +25.5
+
+The gates' stage is back at 21.0 and 20.5 ps; what remains (up to 1.9 ps
+on entry 29's pairs) is the leaf buffer's slower input edge behind bank
+2's delay buffer on ``clknet_3_3__f_clk``. The new worst hold path,
+``location_match[0]`` to ``g_entry[0].quad_age[8]`` at +17.2 ps, is
+release 1.0's own worst path (+17.3 ps there).
+
+The kept buffer costs a clock input of a ``BUFx24`` with no load. The
+boundary arcs are as before, every table within 3.3 ps of release 1.0's
+(the same worst changes at each corner as ``slice-lp-eco-5``). The clock
+table moved at bank 2, because the gates and buffers of bank 2 no longer
+take the old buffer's sites and stand further from the pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin, corner
+     - Release 1.0
+     - ``slice-lp-eco-5``
+     - ``slice-lp-eco-9``
+   * - bank 2 ``rclk``, slow
+     - 287.5
+     - 292.5 (+5.0)
+     - 298.6 (+11.1)
+   * - bank 2 ``wclk``, slow
+     - 288.1
+     - 298.7 (+10.6)
+     - 299.0 (+10.9)
+   * - bank 2 ``rclk``, fast
+     - 165.1
+     - 171.8 (+6.7)
+     - 174.4 (+9.3)
+   * - bank 2 ``wclk``, fast
+     - 165.7
+     - 174.3 (+8.6)
+     - 174.6 (+8.9)
+   * - bank 3 ``rclk``, fast
+     - 161.3
+     - 171.6 (+10.3)
+     - 171.7 (+10.4)
+
+Every other pin-corner is as in ``slice-lp-eco-5``. Three pin-corners now
+lie outside the plan's 10 ps, by up to 1.1 ps, against two by up to 0.6 ps.
+They stand as listed misses in ``signoff/pending`` (``macro-clocks-lp``),
+and ``make lp-clock-table`` holds each to its figure
+(``LP_CLOCK_LISTED_MISSES`` in ``flow/fpk_slice_lp/lp.mk``): it fails if
+one moves further, or comes back within 10 ps and stays listed. The two
+paths that the tolerance guards are unchanged: claim loop +136.4 ps
+(release 1.0 +124.9) and macro input hold +32.1 ps (+32.8). So the 7.1 ps
+of hold, which the top sees in flat timing, are kept, and up to 1.1 ps of
+clock-table tolerance at bank 2 are given away, on no path that the table
+guards.
+
 Not checked
 -----------
 

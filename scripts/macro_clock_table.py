@@ -1,7 +1,13 @@
 #!/usr/bin/env python3
 """Compares the clock at each register-file clock pin of the new slice with
 release 1.0's, from the tables that macro_clocks.tcl writes, and fails when
-a pin arrives further off than the tolerance or with a slower transition."""
+a pin arrives further off than the tolerance or with a slower transition.
+
+A pin and corner may be given as a listed miss, with the largest shift that
+the list allows it (--listed-miss PIN CORNER SHIFT_PS). It then passes as a
+listed miss while its shift lies outside the tolerance but within that
+figure (to 0.1 ps), on the same side. It fails when it moves further, and also when it
+comes back within the tolerance, so that the list is kept to what misses."""
 
 import argparse
 import csv
@@ -30,7 +36,19 @@ def main():
     parser.add_argument("--new", nargs="+", required=True, help="the new slice's tables")
     parser.add_argument("--tolerance", type=float, required=True, help="ps either way")
     parser.add_argument("--rst", help="the table as reStructuredText")
+    parser.add_argument("--listed-miss", nargs=3, action="append", default=[], metavar=("PIN", "CORNER", "SHIFT_PS"),
+                        help="a pin and corner that may miss the tolerance, up to this shift")
     args = parser.parse_args()
+
+    listed = {}
+    for name, corner, shift_text in args.listed_miss:
+        try:
+            listed[(name, corner)] = float(shift_text)
+        except ValueError:
+            raise SystemExit(f"macro_clock_table: listed miss of {name} at {corner}: '{shift_text}' is no shift in ps")
+        if abs(listed[(name, corner)]) <= args.tolerance:
+            raise SystemExit(f"macro_clock_table: listed miss of {name} at {corner}: {shift_text} ps is within "
+                             "the tolerance")
 
     reference, reference_paths = read(args.reference)
     new, new_paths = read(args.new)
@@ -39,6 +57,10 @@ def main():
     for key in sorted(set(reference) | set(new)):
         if key not in reference or key not in new:
             faults.append(f"{key[0]} at the {key[1]} corner is in one release only")
+    for key in sorted(listed):
+        if key not in new:
+            faults.append(f"the listed miss {key[0]} at the {key[1]} corner is no pin of the new slice")
+    misses = []
     rows = []
     for key in sorted(set(reference) & set(new), key=lambda key: (key[1] != "slow", key[0])):
         name, corner = key
@@ -47,9 +69,21 @@ def main():
         transition_before = float(before["transition_ps"])
         transition_after = float(after["transition_ps"])
         verdict = "ok"
+        allowed = listed.get(key)
         if abs(shift) > args.tolerance:
             verdict = "late" if shift > 0 else "early"
-            faults.append(f"{name} at the {corner} corner arrives {shift:+.1f} ps from release 1.0")
+            if allowed is not None and shift * allowed > 0 and abs(round(shift, 1)) <= abs(allowed):
+                verdict = f"{verdict}, listed miss"
+                misses.append(f"{name} at the {corner} corner arrives {shift:+.1f} ps from release 1.0, "
+                              f"a listed miss (up to {allowed:+.1f} ps)")
+            elif allowed is not None:
+                faults.append(f"{name} at the {corner} corner arrives {shift:+.1f} ps from release 1.0, "
+                              f"beyond its listed miss of {allowed:+.1f} ps")
+            else:
+                faults.append(f"{name} at the {corner} corner arrives {shift:+.1f} ps from release 1.0")
+        elif allowed is not None:
+            faults.append(f"{name} at the {corner} corner arrives {shift:+.1f} ps from release 1.0, within the "
+                          "tolerance, but is listed as a miss: take it off the list")
         if transition_after > transition_before:
             verdict = "slow transition" if verdict == "ok" else verdict + ", slow transition"
             faults.append(f"{name} at the {corner} corner has a transition of {transition_after:.1f} ps "
@@ -86,13 +120,16 @@ def main():
                 for value in row[1:]:
                     out.write(f"     - {value}\n")
 
+    for miss in misses:
+        print(f"macro_clock_table: {miss}")
     for fault in faults:
         print(f"macro_clock_table: {fault}")
     if faults:
         print(f"macro_clock_table: FAIL, {len(faults)} faults")
         return 1
-    print(f"macro_clock_table: PASS, {len(rows)} pins and corners within {args.tolerance:g} ps, "
-          "no transition slower than release 1.0's")
+    within = len(rows) - len(misses)
+    print(f"macro_clock_table: PASS, {within} of {len(rows)} pins and corners within {args.tolerance:g} ps, "
+          f"{len(misses)} listed misses, no transition slower than release 1.0's")
     return 0
 
 

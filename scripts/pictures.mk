@@ -31,3 +31,19 @@ doc/images/fpk_top_eco.png: $(ECO)/final/fpk_top.def $(SLICE)/final/fpk_slice.de
 pictures-eco: doc/images/fpk_top_eco.png
 
 .PHONY: pictures-eco
+
+# The release 1.2 slice, an ECO on release 1.0's routed slice, with its
+# eight register-file clock gates, their pin buffers and the delay buffers
+# marked
+LP_PICTURE_GATES := $(foreach bank,0 1 2 3,$(foreach kind,read write,u_claim.g_bank[$(bank)].u_ram.u_$(kind)_gate))
+
+doc/images/fpk_slice_lp.png: $(LP)/final/fpk_slice.def scripts/floorplan_picture.py
+	$(PICTURE) $< $(addprefix --lef ,$(MACRO_LEFS)) \
+		--straps M5 --strap-alpha 0.5 --width 500 --font 1 \
+		$(foreach gate,$(LP_PICTURE_GATES),--mark '$(gate)' "register-file clock gates") \
+		--mark clkbuf_gate_delay_ "delay buffers ahead of the gates" \
+		--mark clkbuf_gate_ "clock buffers at the register-file pins" --png $@
+
+pictures-lp: doc/images/fpk_slice_lp.png
+
+.PHONY: pictures-lp

@@ -9,9 +9,9 @@ REFERENCE = CASES / "release_1.0.csv"
 NEW = CASES / "release_1.2.csv"
 
 
-def run(reference, new, tolerance="10"):
+def run(reference, new, tolerance="10", extra=()):
     return subprocess.run([sys.executable, str(SCRIPT), "--tolerance", tolerance, "--reference", str(reference),
-                           "--new", str(new)], capture_output=True, text=True)
+                           "--new", str(new), *extra], capture_output=True, text=True)
 
 
 def changed(tmp_path, old, new):
@@ -53,3 +53,37 @@ def test_missing_pin_fails(tmp_path):
     result = run(REFERENCE, path)
     assert result.returncode == 1
     assert "is in one release only" in result.stdout
+
+
+LATE_RCLK = ("u_macro/rclk,283.0,323.0,303.0", "u_macro/rclk,291.0,331.0,311.0")
+
+
+def test_listed_miss_passes(tmp_path):
+    result = run(REFERENCE, changed(tmp_path, *LATE_RCLK), extra=["--listed-miss", "u_bank.u_macro/rclk", "slow", "11.5"])
+    assert result.returncode == 0, result.stdout
+    assert "arrives +11.0 ps from release 1.0, a listed miss (up to +11.5 ps)" in result.stdout
+    assert "PASS, 3 of 4 pins and corners within 10 ps, 1 listed misses" in result.stdout
+
+
+def test_listed_miss_beyond_its_figure_fails(tmp_path):
+    result = run(REFERENCE, changed(tmp_path, *LATE_RCLK), extra=["--listed-miss", "u_bank.u_macro/rclk", "slow", "10.5"])
+    assert result.returncode == 1
+    assert "beyond its listed miss of +10.5 ps" in result.stdout
+
+
+def test_listed_miss_on_the_other_side_fails(tmp_path):
+    result = run(REFERENCE, changed(tmp_path, *LATE_RCLK), extra=["--listed-miss", "u_bank.u_macro/rclk", "slow", "-11.5"])
+    assert result.returncode == 1
+    assert "beyond its listed miss of -11.5 ps" in result.stdout
+
+
+def test_listed_pin_within_tolerance_fails():
+    result = run(REFERENCE, NEW, extra=["--listed-miss", "u_bank.u_macro/rclk", "slow", "11.5"])
+    assert result.returncode == 1
+    assert "is listed as a miss: take it off the list" in result.stdout
+
+
+def test_listed_miss_of_unknown_pin_fails():
+    result = run(REFERENCE, NEW, extra=["--listed-miss", "u_bank.u_other/rclk", "slow", "11.5"])
+    assert result.returncode == 1
+    assert "is no pin of the new slice" in result.stdout

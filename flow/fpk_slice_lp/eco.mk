@@ -41,6 +41,12 @@ LP_ECO_ROOM_UM := 6
 # (slow) and 6 ps (fast) later again than the estimate, on top of the aim.
 LP_ECO_BANK_ORDER := 2 3 1 0
 LP_ECO_SHARED_BIAS_PS := 8 6
+# Bank 2's old buffer stays on its tap, clknet_leaf_27_clk, as a load with
+# its output open. Taken off, it left the net to be routed again, and the
+# new route reached the clock gates of in-flight entries 29 and 57 12.5 ps
+# later at the fast corner, which cost the slice 7.2 ps of hold
+# (runs/fpk_slice_lp.rst, "Hold").
+LP_ECO_KEEP_LOAD_BANKS := 2
 # The routed pins came 4 to 8 ps (slow) and 3 to 6 ps (fast) later than
 # the estimate of the new cells and wires, so the choice aims that much
 # below release 1.0's arrival.
@@ -71,7 +77,7 @@ $(LP_ECO_STEPS)/7_final.odb: $(LP_ECO_STEPS)/steps.sums
 		ECO_FILL_CELLS='$(LP_ECO_FILL_CELLS)' ECO_PIN_BUFFERS='$(LP_ECO_PIN_BUFFERS)' ECO_DELAY_BUFFERS='$(LP_ECO_DELAY_BUFFERS)' \
 		ECO_TAP_REACH_UM=$(LP_ECO_TAP_REACH_UM) ECO_DELAY_REACH_UM=$(LP_ECO_DELAY_REACH_UM) \
 		ECO_PORT_TAP_PENALTY_PS=$(LP_ECO_PORT_TAP_PENALTY_PS) ECO_TAP_MAX_PORT_REGISTERS=$(LP_ECO_TAP_MAX_PORT_REGISTERS) \
-		ECO_ROOM_UM=$(LP_ECO_ROOM_UM) ECO_BANK_ORDER='$(LP_ECO_BANK_ORDER)' ECO_SHARED_BIAS_PS='$(LP_ECO_SHARED_BIAS_PS)' ECO_CLOCK_AIM_PS='$(LP_ECO_CLOCK_AIM_PS)' \
+		ECO_ROOM_UM=$(LP_ECO_ROOM_UM) ECO_KEEP_LOAD_BANKS='$(LP_ECO_KEEP_LOAD_BANKS)' ECO_BANK_ORDER='$(LP_ECO_BANK_ORDER)' ECO_SHARED_BIAS_PS='$(LP_ECO_SHARED_BIAS_PS)' ECO_CLOCK_AIM_PS='$(LP_ECO_CLOCK_AIM_PS)' \
 		ECO_OUT_DB=$(abspath $(LP_ECO_STEPS)/2_place.odb) ECO_OUT_DEF=$(abspath $(LP_ECO_STEPS)/2_place.def))
 	$(call lp_eco_script,flow/fpk_top/eco/route.tcl,route_3,ECO_LEFS='$(LP_ECO_LEFS)' \
 		ECO_IN_DEF=$(abspath $(LP_ECO_STEPS)/2_place.def) ECO_NETS=$(abspath $(LP_ECO_STEPS)/nets_touched.txt) \

@@ -106,8 +106,20 @@ $(LP_CLOCKS)/release_1.2_%.csv: $(LP)/route/func_%/timing.rpt scripts/macro_cloc
 
 LP_CLOCK_FILES = $(foreach release,1.0 1.2,$(foreach corner,$(LP_CLOCK_CORNERS),$(LP_CLOCKS)/release_$(release)_$(corner).csv))
 
+# Listed misses: pin, corner and the shift that the list allows, joined by
+# commas, each a row of signoff/pending (macro-clocks-lp). The clock table
+# and the 5 ps arc tolerance pull against each other at banks 2 and 3;
+# runs/fpk_slice_lp.rst gives the runs. A listed pin that moves further, or
+# back within the tolerance, fails the check.
+LP_CLOCK_LISTED_MISSES := \
+	u_claim.g_bank[2].u_ram.u_macro/rclk,slow,+11.1 \
+	u_claim.g_bank[2].u_ram.u_macro/wclk,slow,+10.9 \
+	u_claim.g_bank[3].u_ram.u_macro/rclk,fast,+10.4
+LP_COMMA := ,
+
 lp-clock-table: $(LP_CLOCK_FILES) scripts/macro_clock_table.py
 	@$(PYTHON) scripts/macro_clock_table.py --tolerance $(LP_CLOCK_TOLERANCE_PS) \
+		$(foreach miss,$(LP_CLOCK_LISTED_MISSES),--listed-miss $(foreach word,$(subst $(LP_COMMA), ,$(miss)),'$(word)')) \
 		--reference $(filter %/release_1.0_slow.csv %/release_1.0_fast.csv,$^) \
 		--new $(filter %/release_1.2_slow.csv %/release_1.2_fast.csv,$^) \
 		--rst $(LP_CLOCKS)/table.rst > $(LP_CLOCKS)/table.txt; \
@@ -140,6 +152,39 @@ lp-arcs: $(LP_VIEW_FILES) $(foreach corner,$(LP_VIEW_CORNERS),$(LP_REFERENCE)/vi
 		--rst $(LP_ARCS)/table.rst > $(LP_ARCS)/arcs.txt; \
 		status=$$?; grep -v '^compare_arcs: [a-z]*: ' $(LP_ARCS)/arcs.txt; \
 		echo "every arc outside the tolerance in $(LP_ARCS)/arcs.txt"; exit $$status
+
+# Hold trace
+# The new slice's worst hold paths at the fast corner, and the same pairs
+# of registers in release 1.0's slice, each with both clock paths expanded
+# and the load, wire and length of every clock net on them
+# (scripts/hold_trace.tcl). The new slice's run picks the pairs.
+LP_HOLD := $(LP)/hold_trace
+LP_HOLD_COUNT := 5
+hold_trace_settings = TRACE_DB=$(abspath $(1)/results/asap7/fpk_slice/base/6_final.odb) \
+	TRACE_LIBS='$(call corner_libs,fast)' TRACE_SDC=$(abspath constraints/fpk_slice.func.sdc) \
+	TRACE_RULES=$(KIT_PLATFORM_DIR)/rcx_patterns.rules TRACE_CORNER=fast TRACE_WORST=20 \
+	TRACE_COUNT=$(LP_HOLD_COUNT) TRACE_PAIRS=$(abspath $(LP_HOLD)/pairs.txt) TRACE_OUT=$(abspath $@)
+
+$(LP_HOLD)/release_1.2.rpt: $(LP_RESULTS)/6_final.odb scripts/hold_trace.tcl
+	@mkdir -p $(@D)
+	@rm -f $(LP_HOLD)/pairs.txt
+	$(call layout-script,scripts/hold_trace.tcl,$(@:.rpt=.log),$(call hold_trace_settings,$(LP)))
+
+$(LP_HOLD)/release_1.0.rpt: $(LP_REFERENCE_RESULTS)/6_final.odb $(LP_HOLD)/release_1.2.rpt scripts/hold_trace.tcl
+	$(call layout-script,scripts/hold_trace.tcl,$(@:.rpt=.log),$(call hold_trace_settings,$(LP_REFERENCE)))
+
+# The five worst hold paths of slice-lp-eco-5, whose ECO routed
+# clknet_leaf_27_clk again, on both layouts
+LP_HOLD_ECO5_PAIRS := flow/fpk_slice_lp/hold_pairs_eco5.txt
+
+$(LP_HOLD)/eco5_pairs_%.rpt: $(LP_HOLD)/release_%.rpt $(LP_HOLD_ECO5_PAIRS)
+	$(call layout-script,scripts/hold_trace.tcl,$(@:.rpt=.log),$(call hold_trace_settings,$(if $(filter 1.0,$*),$(LP_REFERENCE),$(LP))) \
+		TRACE_PAIRS=$(abspath $(LP_HOLD_ECO5_PAIRS)))
+
+.PHONY: lp-hold-trace
+lp-hold-trace: $(LP_HOLD)/release_1.0.rpt $(LP_HOLD)/release_1.2.rpt $(LP_HOLD)/eco5_pairs_1.0.rpt $(LP_HOLD)/eco5_pairs_1.2.rpt
+	@grep -H 'worst hold slack' $(filter %/release_1.0.rpt %/release_1.2.rpt,$^)
+	@grep -H -A1 '^Endpoint\|slack (' $(filter %/eco5_pairs_1.2.rpt,$^) | grep 'slack (' | head -5
 
 # Each check runs even when an earlier one failed
 LP_CHECKS := lp-abstract lp-clock-table lp-arcs

@@ -165,6 +165,13 @@ proc test_enable_net {x y} {
 # at the pins for now.
 set touched {}
 set removed {}
+# Banks whose old buffer stays on its tap as a load (ECO_KEEP_LOAD_BANKS,
+# bank numbers or "none")
+set keep_load_banks [eco_setting ECO_KEEP_LOAD_BANKS]
+if {$keep_load_banks eq "none"} {
+    set keep_load_banks {}
+}
+set kept_loads {}
 set start_places [dict create]
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "NONE" && [[$inst getMaster] getType] ne "CORE_SPACER"} {
@@ -183,11 +190,21 @@ foreach macro [instances_of fakeregfile_64x64] {
     }
     set old_buffer [[net_driver $clock_net] getInst]
     set old_tap [[$old_buffer findITerm A] getNet]
-    lappend touched [$old_tap getName]
-    lappend removed "[$old_buffer getName] [[$old_buffer getMaster] getName]"
-    $old_buffer setDoNotTouch 0
     $clock_net setDoNotTouch 0
-    odb::dbInst_destroy $old_buffer
+    if {[regexp {g_bank\\?\[(\d+)\\?\]} [$macro getName] -> bank_index] && $bank_index in $keep_load_banks} {
+        # The buffer stays where it was, on its tap, with its output left
+        # open, so that the tap net keeps release 1.0's load and wiring and
+        # is not routed again.
+        $old_buffer setDoNotTouch 0
+        [$old_buffer findITerm Y] disconnect
+        $old_buffer setDoNotTouch 1
+        lappend kept_loads "[$old_buffer getName] [[$old_buffer getMaster] getName] [$old_tap getName]"
+    } else {
+        lappend touched [$old_tap getName]
+        lappend removed "[$old_buffer getName] [[$old_buffer getMaster] getName]"
+        $old_buffer setDoNotTouch 0
+        odb::dbInst_destroy $old_buffer
+    }
     odb::dbNet_destroy $clock_net
 
     # one delay buffer serves both gates of the macro
@@ -692,6 +709,7 @@ global_connect
 
 eco_write_list $out/cells_added.txt [lmap inst $new_cells {list [$inst getName] [[$inst getMaster] getName]}]
 eco_write_list $out/cells_removed.txt $removed
+eco_write_list $out/loads_kept.txt $kept_loads
 eco_write_list $out/nets_touched.txt $touched
 eco_write_list $out/clocks.txt [concat $choices $final]
 eco_write_list $out/targets.txt [lmap name [lsort [dict keys $targets]] {
