@@ -2,6 +2,17 @@
 
 .PHONY: lp-sources lp-designs check-lp-designs
 
+# Layout of the new slice
+# LP_LAYOUT=eco lays the gates into release 1.0's routed slice
+# (flow/fpk_slice_lp/eco.mk), which keeps release 1.0's port paths and
+# therefore its boundary arcs. LP_LAYOUT=resynthesis lays the patched
+# netlist out again from its floorplan. Both leave their final database,
+# DEF, GDS and views at the same paths, so every later rule reads either.
+LP_LAYOUT ?= eco
+ifeq ($(filter $(LP_LAYOUT),eco resynthesis),)
+$(error LP_LAYOUT is eco or resynthesis, not $(LP_LAYOUT))
+endif
+
 # Patched sources
 # Release 1.2 starts from release 1.1's patched copy of rtl/, tb/ and model/,
 # and applies the patches of lp/ to a copy of it, in the order of their

@@ -111,14 +111,34 @@ foreach line [split $annotation \n] {
         dict set unannotated [string map {\\ {}} $pin] 1
     }
 }
+# An output pin on no net (a cell kept only as a load, such as release
+# 1.0's buffer of bank 2 in the release 1.2 slice) has no wire to annotate.
+# Such pins are listed apart and not counted.
 set bare 0
+set bare_pins {}
+set open_outputs {}
 foreach pin [get_fanout -from $clock_sources -flat -trace_arcs all] {
     if {[dict exists $unannotated [get_full_name $pin]]} {
-        incr bare
+        # the timer gives a pin on no net the null object
+        set nets [get_nets -quiet -of_objects $pin]
+        if {[get_property $pin direction] eq "output" && ($nets eq "" || $nets eq "NULL")} {
+            lappend open_outputs [get_full_name $pin]
+        } else {
+            incr bare
+            lappend bare_pins [get_full_name $pin]
+        }
     }
 }
+set file [open $out/open_outputs.txt w]
+foreach pin $open_outputs {
+    puts $file $pin
+}
+close $file
+if {[llength $open_outputs]} {
+    puts "clock report: [llength $open_outputs] outputs of the clock network are on no net: $open_outputs"
+}
 if {$bare} {
-    error "$bare drivers of the clock network have no parasitics, listed among those in $out/parasitics.rpt"
+    error "$bare drivers of the clock network have no parasitics ([lrange $bare_pins 0 4]), listed among those in $out/parasitics.rpt"
 }
 
 # Port registers

@@ -196,11 +196,23 @@ RELEASE_1_0_TOP_DEF := b0deb6b598c46dda8a1f419e06a6e8e87e4384c85830e982af0bcaeaf
 RELEASE_1_1_TOP_GDS := 835e68f294e00b2bf57ba7a525523600fda2cfd83b491eb3cb619ec6c280f86a
 RELEASE_1_1_TOP_DEF := 37da656e9c801551cd2ce8fce5ba74fa41624e8943d1e3e0dbd1272c03ea4330
 
-.PHONY: check-release-checksums slice-lp equiv-lp
+# Release 1.2's slice, the ECO of slice-lp-eco-9, and its top with that
+# slice merged into release 1.1's GDS. The top's DEF is release 1.1's,
+# written again from its final database (check-lp-top-def).
+RELEASE_1_2_SLICE_GDS := a0271c68f961aeb86453b3e4b6b98d4877c33d59bb7db120242b1bcade6ec51e
+RELEASE_1_2_SLICE_DEF := 917abe93153b169fc4f37723091e47833468d3794229d293373d2928c638f223
+RELEASE_1_2_TOP_GDS := 1d8c8bb45ebe44fdde0c8eaaa3384e514b40fb3fca3e26d287708aed9fea3cb5
+RELEASE_1_2_TOP_DEF := 72ebe95484a5d4288bbf27b4c3dd18ff723dfc0ed68c17646ee79c76deaf4cdc
+
+.PHONY: check-release-checksums check-release-1.2-checksums slice-lp equiv-lp
 
 check-release-checksums:
 	@printf '%s  %s\n' $(RELEASE_1_0_TOP_GDS) $(TOP)/final/fpk_top.gds $(RELEASE_1_0_TOP_DEF) $(TOP)/final/fpk_top.def \
 		$(RELEASE_1_1_TOP_GDS) $(ECO)/final/fpk_top.gds $(RELEASE_1_1_TOP_DEF) $(ECO)/final/fpk_top.def | sha256sum -c
+
+check-release-1.2-checksums:
+	@printf '%s  %s\n' $(RELEASE_1_2_SLICE_GDS) $(LP)/final/fpk_slice.gds $(RELEASE_1_2_SLICE_DEF) $(LP)/final/fpk_slice.def \
+		$(RELEASE_1_2_TOP_GDS) $(TOP_LP)/final/fpk_top.gds $(RELEASE_1_2_TOP_DEF) $(TOP_LP)/final/fpk_top.def | sha256sum -c
 
 # Release 1.2's slice, made as LP_LAYOUT says (an ECO on release 1.0's
 # routed slice by default), finished by the release 1.0 rules with its own
@@ -216,11 +228,11 @@ equiv-lp: lp-sources
 # step runs even when an earlier one failed, and the last line counts them.
 # The sign-off's figures are compared with the committed runs/signoff.csv;
 # RECORD=1 renews that file instead, and RELEASE=1 applies the release bars.
-# VERSION names the release that is signed off: 1.1, the shipped design,
-# or 1.2, the register-file clock gates, until it is signed off.
+# VERSION names the release that is signed off: 1.2, the shipped design
+# with the register-file clock gates, or 1.1, the release before it.
 RECORD ?= 0
 RELEASE ?= 0
-VERSION ?= 1.1
+VERSION ?= 1.2
 
 signoff:
 	THREADS=$(THREADS) RECORD=$(RECORD) RELEASE=$(RELEASE) VERSION=$(VERSION) bash scripts/signoff.sh

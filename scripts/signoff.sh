@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
-# Whole sign-off of a release from the committed files. For release 1.1,
-# the shipped design and the default, release 1.0's layouts are built, the
-# ECO is applied to the top, and release 1.0's slice and the ECO'd top are
-# signed off. For release 1.2 (VERSION=1.2) release 1.0 and 1.1 are built
-# and held to their checksums, the new slice is built, and the new slice
-# and release 1.1's top with the new slice are signed off. Each step runs even when an earlier one
+# Whole sign-off of a release from the committed files. For release 1.2,
+# the shipped design and the default, releases 1.0 and 1.1 are built and
+# held to their checksums, the new slice is built as an ECO on release
+# 1.0's and held to its checksum, and the new slice and release 1.1's top
+# with the new slice are signed off. For release 1.1 (VERSION=1.1) release
+# 1.0's layouts are built, the ECO is applied to the top, and release 1.0's
+# slice and the ECO'd top are signed off. Each step runs even when an earlier one
 # failed, so that one run shows every miss; the last line counts them. The
 # slice is signed off before the top, whose level check reads the slice's
 # verdict from the slice's run of this sign-off.
@@ -20,7 +21,7 @@ cd "$(dirname "$0")/.."
 threads="${THREADS:-8}"
 record="${RECORD:-0}"
 release="${RELEASE:-0}"
-version="${VERSION:-1.1}"
+version="${VERSION:-1.2}"
 flags=()
 case "${record}" in
   0) ;;
@@ -111,6 +112,7 @@ release_1_2() {
   step "release 1.2 slice clock pins and boundary arcs against release 1.0" make THREADS="${threads}" lp-checks
   step "release 1.2 top: GDS merge, DEF held to release 1.1's, routed timing" \
     make THREADS="${threads}" final-lp-top timing-route-lp-top
+  step "release 1.2 checksums" make check-release-1.2-checksums
   step "hand-off views, abstracts equal to release 1.0's" make THREADS="${threads}" views-lp
   step "signoff fpk_slice_lp" verdict build/signoff/fpk_slice_lp.log \
     signoff run signoff/fpk_slice_lp.toml -j "${threads}" "${flags[@]}"

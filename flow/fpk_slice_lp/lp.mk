@@ -13,16 +13,7 @@ LP_MAKE = $(MAKE) --no-print-directory SLICE=$(LP) SLICE_CONFIG=$(LP_CONFIG) \
 	SLICE_SOURCES='$(LP_SLICE_SOURCES)' SLICE_FLOW_TCL='$(LP_FLOW_TCL)' OWN=$(LP)/own \
 	$(addprefix -o ,$(LP_KEEP.$(LP_FROM)))
 
-# Layout of the new slice
-# LP_LAYOUT=eco lays the gates into release 1.0's routed slice
-# (flow/fpk_slice_lp/eco.mk), which keeps release 1.0's port paths and
-# therefore its boundary arcs. LP_LAYOUT=resynthesis lays the patched
-# netlist out again from its floorplan. Both leave their final database,
-# DEF, GDS and views at the same paths, so every later rule reads either.
-LP_LAYOUT ?= eco
-ifeq ($(filter $(LP_LAYOUT),eco resynthesis),)
-$(error LP_LAYOUT is eco or resynthesis, not $(LP_LAYOUT))
-endif
+# Layout of the new slice: LP_LAYOUT, set in lp/lp.mk
 
 # Every stage of the slice rules counts every flow script among its inputs,
 # so an edit of the clock step would start again at the floorplan. LP_FROM

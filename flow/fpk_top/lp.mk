@@ -16,8 +16,10 @@ TOP_LP_CONFIG := signoff/fpk_top_lp.toml
 # release 1.2's and the slice's views at the new slice's. The copy of
 # release 1.1's final database is never made again by those rules, which
 # would build it from a floorplan. Sub-makes do not inherit -o, so the own
-# checks' sub-make gets it in its own command line.
-TOP_LP_KEEP := -o $(TOP_LP_RESULTS)/6_final.odb
+# checks' sub-make gets it in its own command line, with the new slice's
+# saved stages that its make keeps: without them, a check that reads the
+# ECO slice's routed timing would lay the slice out again from a floorplan.
+TOP_LP_KEEP = -o $(TOP_LP_RESULTS)/6_final.odb $(addprefix -o ,$(LP_KEEP.$(LP_FROM)))
 TOP_LP_MAKE = $(TOP_LP_SLICE_MAKE) TOP=$(TOP_LP) TOP_RESULTS=$(TOP_LP_RESULTS) SLICE_VIEWS=$(TOP_LP_SLICE)/views \
 	TOP_SIGNOFF_CONFIG=$(TOP_LP_CONFIG) $(TOP_LP_KEEP) \
 	OWN_MAKE='$(MAKE) --no-print-directory -f Makefile -f scripts/own_checks.mk $(TOP_LP_KEEP)'
@@ -133,9 +135,15 @@ check-floorplan-lp: check-floorplan-cases $(KIT_MK)
 # Withdrawn shape in every netlist, DEF and view of release 1.2: the new
 # slice's stages, final layout and views, the top's netlists, layout and
 # views, and the hand-off folder. The slice's stages are written to a folder
-# of their own, apart from release 1.0's.
+# of their own, apart from release 1.0's. The ECO slice has no floorplan,
+# placement or tree stage of its own (they are release 1.0's, which
+# check-withdrawn reads): its routed stage and the DEF of each ECO step
+# stand in for them.
 TOP_LP_WITHDRAWN := $(TOP_LP)/withdrawn
-TOP_LP_WITHDRAWN_STAGES := $(foreach stage,$(WITHDRAWN_STAGES),$(TOP_LP_WITHDRAWN)/fpk_slice/$(stage).v)
+TOP_LP_WITHDRAWN_STAGE_NAMES.eco := 5_route
+TOP_LP_WITHDRAWN_STAGE_NAMES.resynthesis := $(WITHDRAWN_STAGES)
+TOP_LP_WITHDRAWN_STAGES := $(foreach stage,$(TOP_LP_WITHDRAWN_STAGE_NAMES.$(LP_LAYOUT)),$(TOP_LP_WITHDRAWN)/fpk_slice/$(stage).v)
+TOP_LP_WITHDRAWN_ECO_STEPS.eco = $(wildcard $(LP)/eco/steps/*.def)
 
 $(TOP_LP_WITHDRAWN)/fpk_slice/%.v $(TOP_LP_WITHDRAWN)/fpk_slice/%.def: $(SLICE_RESULTS)/%.odb
 	@mkdir -p $(@D)
@@ -143,6 +151,7 @@ $(TOP_LP_WITHDRAWN)/fpk_slice/%.v $(TOP_LP_WITHDRAWN)/fpk_slice/%.def: $(SLICE_R
 
 TOP_LP_WITHDRAWN_FILES = $(SLICE)/synth/fpk_slice.v $(wildcard $(SLICE)/synth/stages/*.v) $(SLICE_RESULTS)/1_2_yosys.v \
 	$(TOP_LP_WITHDRAWN_STAGES) $(TOP_LP_WITHDRAWN_STAGES:.v=.def) $(wildcard $(SLICE)/place/*.v $(SLICE)/place/*.def) \
+	$(TOP_LP_WITHDRAWN_ECO_STEPS.$(LP_LAYOUT)) \
 	$(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.def $(SLICE)/final/fpk_slice.def $(SLICE)/final/fpk_slice.gds \
 	$(wildcard $(SLICE_VIEWS)/*.lef $(SLICE_VIEWS)/*.lib $(SLICE_VIEWS)/*.spef $(SLICE_VIEWS)/*.v $(SLICE_VIEWS)/netlists/*.v) \
 	$(ECO_NETLIST) $(TOP_RESULTS)/6_final.v $(TOP)/final/fpk_top.def $(TOP)/final/fpk_top.gds \
