@@ -32,7 +32,7 @@ DIE = 0x000000
 STRAPS = (0x1e5bc6, 0xd0342c, 0x1f8f8f)
 PINS = {"north": 0x00838f, "west": 0xc2185b, "south": 0x5d4037, "east": 0x33691e}
 TEXT = 0x202020
-MARKS = ((0xffeb3b, 0xb00020), (0x00e5ff, 0x1a237e))
+MARKS = ((0xffeb3b, 0xb00020), (0x00e5ff, 0x1a237e), (0xe040fb, 0x4a148c))
 # Marked cells are a few um across, so they are drawn as squares of this side
 MARK_UM = 3.0
 
@@ -485,7 +485,9 @@ def main():
     # Marked cells
     mark_count = Counter()
     half = round(MARK_UM * design.units / 2)
-    labels = [label for _, label in arguments.mark]
+    # One colour a label, in the order of first mention, however many
+    # prefixes share it
+    labels = list(dict.fromkeys(label for _, label in arguments.mark))
     for label, (x, y) in design.marked:
         layer = picture.layer(label, PIN_DEPTH, *MARKS[labels.index(label) % len(MARKS)])
         picture.add(layer, db.Box(x - half, y - half, x + half, y + half))
