@@ -428,7 +428,7 @@ parent's test controller must drive them cleanly and never leave them
 floating. ``test_mode`` holds every clock gate open, so ``reg_clk`` equals
 ``clk`` in shift and capture alike. The chains link each flip-flop's
 inverted output to the next one's scan input, so a chain can invert, and the
-pattern generator must take that from the netlist. Our scan shift
+pattern generator must take that from the netlist. The project's scan shift
 simulation passed through all 16 chains of the routed netlist of
 ``top-route-17``, in the own checks of the release run.
 

@@ -197,7 +197,7 @@ Claim forwarding
 
 A quad to the same location can arrive in every cycle. The macro captures a
 quad's read address at the same edge at which it captures the previous
-quad's write, and our macro model returns the word from before that write.
+quad's write, and the project's macro model returns the word from before that write.
 A read is therefore stale by exactly one write, and only by the write of the
 quad directly ahead of it in stage B.
 
@@ -357,7 +357,7 @@ Kill credit counter
 two ``kill_credit`` bits are registered at the port, and the count adds them
 one edge later. The sum of the count and the registered credits is first
 limited to 16, and the kills that the same edge loads into the kill-out
-register are then taken off. We subtract the kills last because they reach
+register are then taken off. The kills are subtracted last because they reach
 the front end only after the edge, so the front end cannot have returned
 their credits yet. A sum above 16 raises ``credit_drop`` for that cycle, and
 ``fpk_regs`` sets the ``CREDIT_EXCESS`` flip-flop, which runs on ``clk``, at
@@ -517,7 +517,7 @@ multiplying it, so the macro's derates carry the 5% as well: 1.436 x 1.05
    * - Left for the bank mux, forward, victim grouping and wires
      - about 708
 
-We plan with about 700 ps for that logic, which leaves a little for hold
+The plan allows about 700 ps for that logic, which leaves a little for hold
 buffers that end up on the path. The write word and mask depend only on the
 incoming quad and the word's valid bit, never on the read, so the RTL builds
 them from stage A registers. This keeps the
@@ -816,7 +816,7 @@ Slice ports
 ~~~~~~~~~~~
 
 Every slice port has a register on both sides. The slice's register stands
-next to its pin, and the top's stands in the north strip. We give the side
+next to its pin, and the top's stands in the north strip. The side
 outside the slice 60% of the period in both directions.
 
 .. list-table::

@@ -138,8 +138,8 @@ are the 1.0 top's, in the claim pipeline's write clock and a kill queue's
 clock gate, which the ECO does not touch. ``runs/mutants.rst`` proves that
 neither changes an output.
 
-Because the draw reaches the new logic so rarely, we also ran 19 mutants of
-our own through the new sequences in the simulator, with assertions off.
+Because the draw reaches the new logic so rarely, 19 mutants of the
+project's own were also run through the new sequences in the simulator, with assertions off.
 The first run missed two (a clear in both cycles of the ``CONTROL`` write,
 and a clear on any ``CONTROL`` write), and ``credit_excess_clear`` gained
 the writes of 0x1 and 0x3 and the read at the clear's edge. The rerun:

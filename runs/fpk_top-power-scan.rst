@@ -54,8 +54,8 @@ each of the slice's M5 supply pin shapes: the short shapes at both ends of a
 pin and the full-height strap, 80 points a rail. The current reaches those
 points only through the V5 to V7 stacks where the top's M8 straps cross the
 pins, 11 stacks a pin with M8 pairs every 10.8 um, and then along the
-0.12 um pin at about 4 ohm per um. To find where the drop arises, we solved
-the same resistor network with the same loads (within 0.6 mV of sign-off's
+0.12 um pin at about 4 ohm per um. To find where the drop arises, the same
+resistor network was solved with the same loads (within 0.6 mV of sign-off's
 figure) and split the worst drops of ``top-signoff-1`` at ``u_slice7``:
 
 .. list-table::
@@ -100,7 +100,7 @@ The grid now has:
 * Bumps on 40 um arrays for each rail, centred on the die, VDD 11 x 7 and
   VSS 10 x 6, with 16 um pads and feed points every 4 um under them.
 
-Trials of our own on the layout of ``top-route-8``, with the grid rebuilt
+Trials of the project's own on the layout of ``top-route-8``, with the grid rebuilt
 and each slice at 31.82 mW, before the choice:
 
 .. list-table::

@@ -29,8 +29,8 @@ Synthesis keeps the gates as written. In the flat netlist each is one
 ``ICGx1_ASAP7_75t_R``, ``u_claim.g_bank[b].u_ram.u_read_gate.u_icg`` and
 ``u_claim.g_bank[b].u_ram.u_write_gate.u_icg``, with ``CLK`` on ``clk``,
 ``SE`` on ``test_mode`` and ``GCLK`` alone on its macro's clock pin. No
-flip-flop is added, so the scan chains keep their lengths. We synthesized
-release 1.0's slice and the new one with the project's rule::
+flip-flop is added, so the scan chains keep their lengths. Release 1.0's
+slice and the new one were synthesized with the project's rule::
 
   make synth-slice THREADS=3
   make synth-slice THREADS=3 SLICE=build/fpk_slice_lp/synth_check SLICE_SOURCES='<the files of designs/fpk_slice_lp.json>'
@@ -107,9 +107,9 @@ Gate mutants
 ------------
 
 The sign-off draws its mutants from the RTL without the assertions and
-counts one as caught only when a bench run fails. We held each gate shut
-and open by hand, as four patches in ``tests/cases/lp_mutants``, and ran
-all twelve runs on each in the simulator, with the assertions on::
+counts one as caught only when a bench run fails. Each gate was held shut
+and open, as four patches in ``tests/cases/lp_mutants``, and all twelve
+runs were run on each in the simulator, with the assertions on::
 
   make lp-mutants
 
@@ -217,8 +217,8 @@ passed, 0 failed``), beside other jobs on the machine, with both new steps
 still in the simulation lane. The simulation lane took 1,946 s and the
 layout lane, on one thread, about 1,580 s. The trace step there took 3 s,
 because its runs were already up to date, and 127 s from an empty folder
-afterwards. We then moved it to the layout lane, which ends first, and did
-not run the whole of CI again.
+afterwards. It was then moved to the layout lane, which ends first, and
+the whole of CI was not run again.
 
 .. list-table::
    :header-rows: 1

@@ -3,9 +3,9 @@ Mutant survivors
 
 The sign-off's mutant check draws 30 mutants over all the RTL and 20 more in
 its control logic, and the bench must catch 26 and 14 of them. Both levels
-passed those bars, but each draw left survivors. We ran the check on both
-levels with its default seed, answered every survivor with a test or a
-proof, and ran it again. The RTL was not changed::
+passed those bars, but each draw left survivors. The check ran on both
+levels with its default seed, every survivor was answered with a test or
+a proof, and the check ran again. The RTL was not changed::
 
   signoff run signoff/fpk_top.toml -j 3 --only mutants --out build/mutants/top
   signoff run signoff/fpk_slice.toml -j 3 --only mutants --out build/mutants/slice
@@ -29,7 +29,7 @@ The three slice survivors each touch one entry of the in-flight table,
 which the check's netlist shows: entry 81 for survivor 0, entry 69 for
 survivor 26 and entry 88 for survivor 31. The bench filled whole tables
 only to hold quads, and never checked those entries in the two cases that
-these mutants break, so we added two sequences that visit every entry of
+these mutants break, so two sequences were added that visit every entry of
 every slice.
 
 * ``same_location`` now starts with the same-edge sweep. Two quads to one
@@ -129,8 +129,8 @@ While a tile start had to wait for the writebacks of its buffer's earlier
 quads, clearing the buffer's word-valid bits at the tile start was taken
 for redundant, because every tag of the old tile then named a quad that
 the in-flight table no longer holds. Now that it need not wait, the clear
-is needed, and the bench already has the cases that show it. We built the
-bench on a copy of the RTL in which the tile start no longer clears the
+is needed, and the bench already has the cases that show it. The bench was
+built on a copy of the RTL in which the tile start no longer clears the
 bits (``bits[word] <= bits[word] | ...`` in ``fpk_claim``), with the
 options of the sign-off's bench build, and ran all twelve runs. Here
 ``$RTL_FILES`` are the copy's files in the order of ``designs/fpk_top.json``::

@@ -71,7 +71,7 @@ verdict() {
 mkdir -p build/signoff
 
 # The own checks run their broken cases under pytest. Where the system's
-# Python has none, it goes into an environment of our own, as in CI.
+# Python has none, it goes into an environment of the project's, as in CI.
 if ! python3 -c 'import pytest' 2>/dev/null; then
   python3 -m venv --system-site-packages build/signoff-python \
     && build/signoff-python/bin/python -m pip install --quiet --disable-pip-version-check pytest \
