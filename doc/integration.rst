@@ -17,6 +17,51 @@ those of release 1.0, whose layouts are ``slice-route-7`` and
 ``top-signoff-9``, the release run's, with the release bars. Runs are
 recorded in ``runs/``.
 
+Release 1.2
+-----------
+
+Release 1.2 gives each register-file clock pin of the slice a clock gate of
+its own (Release notes, Release 1.2). The top is release 1.1's routed top,
+and the slice is an ECO on release 1.0's routed slice. For the parent
+design it changes the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - What the parent does
+   * - Outline, pins and supply pins (the LEF views of both levels)
+     - unchanged, pin by pin equal to release 1.0's
+     - nothing, the floorplan stays as for release 1.0
+   * - GDS of the top and of the slice
+     - new: the slice's cells and wires around its register files
+     - takes the new GDS
+   * - Liberty, netlists and SPEF of the slice
+     - new; every setup, hold and clock-to-output table of the slice within 3.3 ps of release 1.0's
+     - takes the new views; the top's own Liberty, netlists and SPEF are release 1.1's
+   * - Power at the workload
+     - each slice SLICE_POWER against 31.72 mW, the block TOP_POWER against 259.4 mW
+     - sizes the block's supply share again
+   * - Worst static drop
+     - slice SLICE_DROP against 0.31%, top TOP_DROP against 1.00%
+     - nothing, both are within their shares of the 2%
+   * - Registers, ports, protocol, reset, scan chains and constraints
+     - unchanged
+     - nothing
+
+The power saving rests on the register file's typical Liberty view, in
+which the clock pins draw their energy at every edge. With the gates, a
+macro's clock pins pulse only in cycles in which the bank is read or
+written, and the view's clock-pin power falls from 18.83 mW to 1.65 mW a
+slice. A memory whose clock energy already depends on its enables would
+save less, so the parent should take the figure as an estimate, as for the
+macros' power in release 1.1.
+
+On release 1.2's layout the flat timing across the slices gives +11.8 ps of
+setup slack at the slow corner and +14.3 ps of hold slack at the fast one,
+both in the top's own logic (``make flat-timing-lp``), as in release 1.1.
+
 Release 1.1
 -----------
 

@@ -1,11 +1,93 @@
 Release notes
 =============
 
-Release 1.1 of Shyok-FPK is a functional change to the top of release 1.0.
-The count of kill credits is held at 16 or below, and a credit that the
-front end returns in excess is dropped and reported in ``STATUS``. The
-slices, the outline and the pins are those of release 1.0, which is the
-block rebanked onto four ``fakeregfile_64x64`` macros per slice.
+Release 1.2 of Shyok-FPK cuts the power of the owner-tag register files.
+Each of a slice's eight register-file clock pins has a clock gate of its
+own, enabled by the bank's read or write enable, so that a macro's clock
+pins toggle only in the cycles that use them. The function, the registers,
+the interface, the outline and the pins are those of release 1.1, which
+holds the kill credit count at 16 or below and reports an excess credit in
+``STATUS``, on release 1.0, the block rebanked onto four
+``fakeregfile_64x64`` macros per slice.
+
+Release 1.2
+-----------
+
+The owner-tag macros took 26.83 mW of each slice's 31.72 mW under the
+workload in release 1.1, 18.83 mW of it in their clock pins, which toggled
+in every cycle whether a bank was read or written or not. Release 1.2 puts
+a clock gate (``ICGx1``) in front of each clock pin, ``rclk`` enabled by
+the bank's read enable and ``wclk`` by its write enable, the signals that
+already drive the macro's ``ren_in`` and ``wen_in``. A macro's reads and
+writes happen at the same edges as before, so the block's behaviour at its
+ports is that of release 1.1, cycle for cycle in functional mode. In scan
+shift and with ``test_mode`` at 1 every gate is held open.
+
+Design and layout
+~~~~~~~~~~~~~~~~~
+
+The change is in ``fpk_owner_ram``, which holds the two gates of its macro
+and assertions on them, and in ``fpk_claim``, which connects them. No
+flip-flop is added, so the scan chains are release 1.1's. The RTL change is
+a patch in ``lp/``, which make applies to a copy of release 1.1's patched
+sources (``make lp-sources``); ``rtl/``, the bench and the reference model
+stay as they are.
+
+The slice of release 1.2 is an ECO on release 1.0's routed slice
+(``make slice-lp``). Three of release 1.0's four register-file clock
+buffers make way for the eight gates, a clock buffer at each pin and two
+delay buffers on chosen nets of the register tree; the fourth, bank 2's,
+stays where it was as a load of its tap, so that the tap net keeps its
+wiring. The 40 nets that the ECO touches are routed with every other net
+held, no start cell moves, and the outline, pins and ports are release
+1.0's. The top is release 1.1's routed top, unchanged, with the new slice
+in place of release 1.0's in its GDS.
+
+The slice's GDS, Liberty, netlists and SPEF and the top's GDS are new in
+release 1.2. Both abstracts (LEF), the constraints, the pin lists, the
+memory set-up script and the top's netlists, Liberty and SPEF are those of
+release 1.1.
+
+Results of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Power of a slice at the workload, typical corner
+     - 31.72 mW
+     - SLICE_POWER
+   * - Of it, the four register files
+     - 26.83 mW
+     - 9.65 mW
+   * - Power of the block at the workload
+     - 259.4 mW
+     - TOP_POWER
+   * - Worst static drop, slice / top
+     - 0.31% / 1.00%
+     - SLICE_DROP / TOP_DROP
+   * - Boundary arcs of the slice's Liberty views
+     - 
+     - every table within 3.3 ps of release 1.0's
+   * - Register-file clock pins against release 1.0
+     - 
+     - 13 of 16 pin-corners within 10 ps; three listed misses, up to +11.1 ps
+   * - Slice setup / hold at sign-off
+     - +31.3 / +16.0 ps
+     - SLICE_SETUP / SLICE_HOLD
+   * - Flat timing of the top, setup / hold
+     - +11.8 / +14.3 ps
+     - +11.8 / +14.3 ps
+
+The saving rests on the register file's typical Liberty view, whose clock
+pins draw their energy at every edge whatever the enables are. A memory
+whose clock energy already depends on its enables would save less. Release
+1.2 is commit RELEASE_COMMIT, whose release run signed off ``fpk_slice_lp``
+and ``fpk_top_lp`` with the release bars and passed every step (README,
+Release 1.2).
 
 Release 1.1
 -----------

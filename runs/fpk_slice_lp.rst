@@ -994,14 +994,123 @@ of hold, which the top sees in flat timing, are kept, and up to 1.1 ps of
 clock-table tolerance at bank 2 are given away, on no path that the table
 guards.
 
+Recorded sign-off of the release 1.2 slice
+------------------------------------------
+
+``slice-lp-eco-signoff-3`` ran ``signoff run signoff/fpk_slice_lp.toml -j 5
+--record`` on ``slice-lp-eco-9`` in the project's build (DEF ``917abe93``,
+GDS ``a0271c68``), at commit ``2f61e28``, whose configuration gained the
+``[frozen]`` table with release 1.0's final slice DEF as its start and the
+ECO's goals. It wrote the figures of ``fpk_slice_lp`` to
+``runs/signoff.csv`` in place of ``slice-lp-eco-signoff-2``'s::
+
+  PASS  frozen       6 of 6 items passed
+          note: placement: frozen.except allows 3 changes
+  PASS  drc          3 of 3 items passed
+          note: the deck ran on 36 of the die's 130 windows; --seed draws others
+          note: 17647 markers lie in 8 rules that stock blocks break too, and are not judged
+  PASS  goals        7 of 7 items passed
+  SIGNOFF PASS fpk_slice_lp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``frozen`` against release 1.0's slice: 18 cells added (the eight gates,
+eight pin buffers and two delay buffers), 3 removed (release 1.0's clock
+buffers of banks 0, 1 and 3, listed under ``except``), 0 resized, 0 moved,
+and 40 nets rerouted. The goals hold these to 18, 3, 0, 0 and 46, and the
+power to 16.0 mW. The netlist, the logic and the clock tree are not kept,
+on purpose: the gates and buffers are new cells and nets, and the tree gains
+the gates' branches at the chosen taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (``slice-signoff-11``)
+     - ``slice-lp-eco-signoff-2`` (``slice-lp-eco-5``)
+     - ``slice-lp-eco-signoff-3`` (``slice-lp-eco-9``)
+   * - Setup slack, func, slow
+     - +31.3 ps
+     - +30.8 ps
+     - +31.2 ps
+   * - Hold slack, worst of modes and corners
+     - +16.0 ps
+     - +9.3 ps
+     - +15.8 ps
+   * - Port skew, slow
+     - 15.8 ps
+     - 12.9 ps
+     - 13.1 ps
+   * - Clock latency, slow
+     - 291.6 ps
+     - 292.8 ps
+     - 292.7 ps
+   * - Worst static drop
+     - 0.31%
+     - 0.13%
+     - 0.13% (0.91 mV)
+   * - Cell area
+     - 4,601 um2
+     - 4,604 um2
+     - 4,605 um2
+   * - Power under the workload
+     - 31.72 mW
+     - 14.46 mW
+     - 14.47 mW
+
+Power by sign-off's split, in mW, release 1.0 and ``slice-lp-eco-9``:
+register files 26.83 and 9.65, clock tree 1.20 and 1.14, flip-flops 0.75
+and 0.75, logic 2.94 and 2.94. The clock tree's 1.14 mW includes bank 2's
+kept buffer. The run took 1,275 s on 5 threads
+beside four DRC draws.
+
+Scan chains, clock report and views of the ECO slice
+----------------------------------------------------
+
+The own checks of release 1.2 (``make own-checks-lp``) ran on
+``slice-lp-eco-9`` and passed 7 of 7. The scan shift simulation shifted 512
+bits through both chains of the slice's routed netlist (1,874 flip-flops
+each, not inverting, as in release 1.0) and 4,097 bits through the top's 16
+chains with the new slice. The clock report, on extracted wires at the
+registers with the macros left out, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, registers
+     - Release 1.0 mean / skew
+     - ``slice-lp-eco-9`` mean / skew
+   * - slow, all 3,748
+     - 293.0 / 25.4
+     - 294.1 / 23.0
+   * - slow, 144 at ports
+     - 290.0 / 14.2
+     - 290.0 / 15.6
+   * - fast, all 3,748
+     - 163.7 / 17.6
+     - 164.3 / 16.6
+   * - fast, 144 at ports
+     - 162.7 / 12.2
+     - 162.7 / 12.1
+
+The report lists bank 2's kept buffer apart, as a clock output on no net,
+and does not count it among the drivers without parasitics
+(``open_outputs.txt`` beside each corner's report). Two faults in the
+release 1.2 rules were found and mended on the way: the own checks'
+sub-make did not keep the ECO slice's saved stages and began to lay the
+slice out again from a floorplan (stopped before it reached the routed
+stage; the ECO's database was untouched), and the withdrawn-shape check
+asked for floorplan, placement and tree stages that the ECO slice does not
+have. It now reads the ECO's routed stage and the DEF of each ECO step
+(82 files, none names the withdrawn shape).
+
+``make views-lp`` wrote the ECO slice's views and checked each model
+against the routed layout at the same corner, as for release 1.0: the
+largest difference is +0.54 ps (slow), +0.42 ps (typical) and +0.26 ps
+(fast), all within 5 ps, and the abstract is equal to release 1.0's, 151
+pins and the rest.
+
 Not checked
 -----------
 
-One DRC draw (seed 0, in the recorded run) reached 36 of the ECO slice's
-130 windows, clean; further draws with seeds picked from the layout
-beforehand were running at the time of writing and are not counted. The
-slice's configuration has no ``[frozen]`` table, because it serves both
-layouts, so sign-off does not hold the ECO to its start. The scan shift
-simulation and ``make lp-clock-report`` were not run on the ECO slice,
-although its chains are release 1.0's. The figures on macro paths, power
-and drop rest on the register file's typical view and are estimates.
+The DRC draws of the ECO slice's GDS are counted in ``runs/drc-sample.rst``.
+The figures on macro paths, power and drop rest on the register file's
+typical view and are estimates.

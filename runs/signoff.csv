@@ -17,18 +17,18 @@ fpk_slice,wire_length_um,268067
 fpk_slice_lp,bench_kill_latency_max,7
 fpk_slice_lp,bench_sustained_quads_per_cycle,2
 fpk_slice_lp,bench_verdict_latency_max,4
-fpk_slice_lp,cell_area_um2,4604.17
+fpk_slice_lp,cell_area_um2,4604.61
 fpk_slice_lp,core_area_um2,10704.1
 fpk_slice_lp,die_area_um2,11159.5
 fpk_slice_lp,excepted_endpoints,0
 fpk_slice_lp,exceptions,3
-fpk_slice_lp,hold_slack_ns,0.009314
+fpk_slice_lp,hold_slack_ns,0.01584
 fpk_slice_lp,period_ns,1.176
-fpk_slice_lp,power_mw,14.4643
-fpk_slice_lp,setup_slack_ns,0.03082
+fpk_slice_lp,power_mw,14.4732
+fpk_slice_lp,setup_slack_ns,0.031198
 fpk_slice_lp,synth_cells,28769
 fpk_slice_lp,timed_endpoints,20342
-fpk_slice_lp,wire_length_um,268234
+fpk_slice_lp,wire_length_um,268244
 fpk_top,bench_kill_latency_max,7
 fpk_top,bench_sustained_quads_per_cycle,2
 fpk_top,bench_verdict_latency_max,4
