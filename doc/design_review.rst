@@ -249,23 +249,23 @@ a row whose cover is still open says so.
    * - LP-1
      - Release 1.0's clock step takes every register-file clock pin off its net and hangs both pins of a macro on one buffer of the register tree. With a gate in front of each pin it stops, or it undoes the gating, so the power stays and ``rtl`` fails.
      - Serious
-     - The new slice has clock steps of its own and leaves release 1.0's scripts as they are. Made as an ECO on release 1.0's routed slice (the default), it removes release 1.0's four macro buffers and puts each gate, with its own pin buffer, on a chosen net of the tree. Laid out again, its clock step takes the gates off the tree before it is built and places them at their pins after.
-     - The sign-off's ``rtl`` and ``equiv`` checks of ``fpk_slice_lp`` passed on both layouts (``slice-lp-signoff-2``, ``slice-lp-eco-signoff-1``), and the power fell to 14.46 mW. The top's GDS of releases 1.0 and 1.1 rebuilt to their checksums in a clean build of the release 1.2 rules (``runs/fpk_top-lp.rst``). No whole release 1.2 run yet
+     - The new slice has clock steps of its own and leaves release 1.0's scripts as they are. Made as an ECO on release 1.0's routed slice (the shipped layout), it removes three of release 1.0's four macro buffers, keeps bank 2's on its tap as a load, and puts each gate, with its own pin buffer, on a chosen net of the tree. Laid out again (an experiment, not shipped), its clock step takes the gates off the tree before it is built and places them at their pins after.
+     - The sign-off's ``rtl``, ``equiv`` and ``frozen`` checks of ``fpk_slice_lp`` passed on the ECO (``slice-lp-eco-signoff-3``, recorded, and the release run), with power 14.47 mW against the 16.0 mW goal. The release run rebuilt releases 1.0 and 1.1 to their checksums (README, Release 1.2)
    * - LP-2
      - An ``ICGx1`` driving a macro clock pin adds about 190 ps at the slow corner, so the claim loop fails and the macros' write hold grows.
      - Serious
      - Each gate drives its pin through a clock buffer of its own at the pin, and taps the tree where the pin arrives within 10 ps of release 1.0, with no slower transition.
-     - ``make lp-clock-table`` on the ECO (``slice-lp-eco-5``): 14 of 16 pin-corners within 10 ps and no transition slower; bank 2 ``wclk`` (+10.6 ps, slow) and bank 3 ``rclk`` (+10.3 ps, fast) miss and stand in the pending list. Claim loop +136.4 ps (release 1.0 +124.9), macro input hold +32.1 ps (+32.8) (``runs/fpk_slice_lp.rst``)
+     - ``make lp-clock-table`` on the shipped ECO (``slice-lp-eco-9``), a step of the release run: 13 of 16 pin-corners within 10 ps and no transition slower; bank 2 ``rclk`` (+11.1 ps) and ``wclk`` (+10.9 ps) at slow and bank 3 ``rclk`` (+10.4 ps) at fast are listed misses in the pending list, which the check holds to their figures. Claim loop +136.4 ps (release 1.0 +124.9), macro input hold +32.1 ps (+32.8) (``runs/fpk_slice_lp.rst``)
    * - LP-3
      - A top ECO to mend a boundary path could never pass the top's ``[frozen]`` table, which keeps everything.
      - Serious
      - The top is not changed. Each boundary arc of the new slice stays within 5 ps of release 1.0's. A slice laid out again moved 1,236 of the 1,752 arc tables by more than 5 ps (up to 93.5 ps), so the slice is made as an ECO on release 1.0's routed slice, which keeps the port paths.
-     - ``make lp-arcs`` on ``slice-lp-eco-5``: every table within 3.3 ps; on the re-layout it fails. Flat timing of the top with the new slice: see ``runs/fpk_top-lp.rst``. The top's sign-off with the new slice has not run
+     - ``make lp-arcs`` on ``slice-lp-eco-9``, a step of the release run: every table within 3.3 ps; on the re-layout it fails. The top's ``frozen`` check passes with every kind kept against release 1.1's DEF, and flat timing with the new slice gives +11.8 ps setup and +14.3 ps hold, as release 1.1 (``top-lp-signoff-1``, ``make flat-timing-lp`` in the release run)
    * - LP-4
      - The steps of ``make signoff`` that read the slice's sign-off run read release 1.0's, so the block's power would count each slice at 31.72 mW or at 0 mW.
      - Serious
      - ``make signoff VERSION=1.2`` reads ``fpk_slice_lp``'s run in the slice-power guard, the top's configuration and the workload figures, and checks after the top's run that its power report counted each slice with that run's power.
-     - ``scripts/slice_power.py`` and its test. No run of ``fpk_top_lp`` yet
+     - ``scripts/slice_power.py`` and its test, and the steps "slice power for the top" and "slice power counted by the top" of the release run, on ``top-lp-signoff-1``'s report
    * - LP-5
      - The sign-off draws its mutants from the RTL and counts one as caught only when a bench run fails. A gate held shut loses reads or writes and is caught, but a gate held open changes no output, so it is proved equivalent or survives.
      - Minor
@@ -275,12 +275,12 @@ a row whose cover is still open says so.
      - A register for the gates' enables would lengthen a slice chain and every top chain through it, which the frozen top cannot rebalance.
      - Minor
      - No flip-flop is added. The enables are the read and write enables that already drive ``ren_in`` and ``wen_in``. The cycle-for-cycle claim is made for functional mode.
-     - ``make trace-compare-lp`` (the port traces of all twelve runs equal release 1.1's, with ``test_mode`` at 0), the flip-flop count of the new slice's synthesis against release 1.0's (``runs/lp-bench.rst``)
+     - ``make trace-compare-lp`` (the port traces of all twelve runs equal release 1.1's, with ``test_mode`` at 0), the flip-flop count of the new slice's synthesis against release 1.0's (``runs/lp-bench.rst``), and the scan shift through both chains of the ECO slice's routed netlist and the top's 16 chains with it (own checks of the release run; 1,874 flip-flops a slice chain, as in release 1.0)
    * - LP-7
      - The new slice is placed and routed again, so release 1.0's DRC draws do not cover it.
      - Minor
      - Every slice window is drawn at least once on the new slice's GDS, with seeds picked from the layout beforehand.
-     - Open: three clean draws on the ECO slice's GDS checked 86 of the 130 windows (``runs/drc-sample.rst``); the other 44 are not drawn yet
+     - DRC_LP7
    * - LP-8
      - Every gate is forced open in shift and in test mode, so an assertion that a gated clock pulses only with its enable fails there.
      - Minor

@@ -59,7 +59,7 @@ Results of release 1.2
      - Release 1.2
    * - Power of a slice at the workload, typical corner
      - 31.72 mW
-     - SLICE_POWER
+     - 14.47 mW
    * - Of it, the four register files
      - 26.83 mW
      - 9.65 mW
@@ -68,7 +68,7 @@ Results of release 1.2
      - TOP_POWER
    * - Worst static drop, slice / top
      - 0.31% / 1.00%
-     - SLICE_DROP / TOP_DROP
+     - 0.13% / TOP_DROP
    * - Boundary arcs of the slice's Liberty views
      - 
      - every table within 3.3 ps of release 1.0's
@@ -77,7 +77,7 @@ Results of release 1.2
      - 13 of 16 pin-corners within 10 ps; three listed misses, up to +11.1 ps
    * - Slice setup / hold at sign-off
      - +31.3 / +16.0 ps
-     - SLICE_SETUP / SLICE_HOLD
+     - +31.2 / +15.8 ps
    * - Flat timing of the top, setup / hold
      - +11.8 / +14.3 ps
      - +11.8 / +14.3 ps

@@ -156,6 +156,50 @@ abstracts and views pass, and the boundary arc comparison still fails with
 1,236 arcs more than 5 ps worse (slow corner: setup +93.5 ps at
 ``wb_data1[4]``, clock to output +81.4 ps at ``vd_pixels0[1]``).
 
+Flat timing with the ECO slice
+------------------------------
+
+``make flat-timing-lp`` on release 1.1's routed top with the slice of
+``slice-lp-eco-9`` (both netlists and their extracted parasitics, one
+session a mode and corner), against the same run with the views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ps)
+     - Worst setup endpoint
+     - Hold (ps)
+     - Worst hold endpoint
+   * - func, slow
+     - +11.8
+     - ``u_kill_merge.g_queue[5].u_queue.entry[68]``, top
+     - +39.4
+     - ``qin_ready``, output port of the top
+   * - func, fast
+     - +143.9
+     - ``qin_ready``, output port of the top
+     - +14.3
+     - ``u_wb_order.stage3_tag[5]`` (scan input), top
+   * - shift, slow
+     - +2,590.9
+     - ``u_wb_order.u_fifo.entry[136]``, top
+     - +39.6
+     - ``u_kill_merge.g_queue[0].u_queue.count[3]``, top
+   * - shift, fast
+     - +3,789.5
+     - ``u_slice3/u_inflight.g_entry[18].quad_age[8]`` (scan enable), slice
+     - +14.3
+     - ``u_wb_order.stage3_tag[5]`` (scan input), top
+
+Every worst func figure equals release 1.1's and lies in the top's own
+logic. The worst paths that end in a slice: setup +23.2 ps at the slow
+corner (``u_slice7/wb_in_data[25]`` to ``u_slice7/u_kill_queue.count[4]``),
+hold +16.5 ps at the fast corner (``scan_in[1]`` to
+``u_slice0/wb_in_data[4]``, scan input) and +41.6 ps at the slow one. With
+``slice-lp-eco-5`` the fast hold was +10.1 ps, inside a slice; the cause
+and the mend are in the slice's record (``runs/fpk_slice_lp.rst``, Hold).
+
 What was not run
 ----------------
 
