@@ -97,15 +97,18 @@ equiv-slice: $(SLICE)/equiv/verdict.txt
 # The placed netlist, with its scan flip-flops stitched, against the RTL in
 # functional mode. The scan outputs are left out on both sides, because the
 # RTL ties them to 0 and stitching gives them the last flip-flop of each chain.
+# SLICE_PLACED_DB names the database; a slice made as an ECO on a routed
+# slice, which has no placement stage of its own, gives its final one.
 .PHONY: equiv-slice-placed
 
 SLICE_PLACED_NETLIST := $(SLICE)/place/equiv_netlist.v
+SLICE_PLACED_DB ?= $(SLICE_RESULTS)/3_place.odb
 
-$(SLICE)/equiv_placed.sums: $(SLICE_RESULTS)/3_place.odb $(SLICE_NETLIST) $(SLICE_SOURCES) tools/tools.mk FORCE
+$(SLICE)/equiv_placed.sums: $(SLICE_PLACED_DB) $(SLICE_NETLIST) $(SLICE_SOURCES) tools/tools.mk FORCE
 	$(sums)
 
 $(SLICE)/equiv_placed/verdict.txt: $(SLICE)/equiv_placed.sums
-	$(call write-equiv-netlist,$(SLICE_RESULTS)/3_place.odb,$(SLICE_PLACED_NETLIST),scan_out)
+	$(call write-equiv-netlist,$(SLICE_PLACED_DB),$(SLICE_PLACED_NETLIST),scan_out)
 	$(call prove-equal,fpk_slice,$(abspath $(SLICE_SOURCES)),$(SLICE_PLACED_NETLIST),$(SLICE)/synth/stages,$(EQUIV_LIBS),$(SLICE)/equiv_placed,scan_out,scan_en)
 
 equiv-slice-placed: $(SLICE)/equiv_placed/verdict.txt

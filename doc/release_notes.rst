@@ -82,6 +82,16 @@ Results of release 1.2
      - +11.8 / +14.3 ps
      - +11.8 / +14.3 ps
 
+Three register-file clock pin-corners are listed misses of the plan's
+10 ps: bank 2's ``rclk`` (+11.1 ps) and ``wclk`` (+10.9 ps) at the slow
+corner and bank 3's ``rclk`` (+10.4 ps) at the fast one. Near banks 2 and 3
+no net of the register tree gives the gate and its buffer release 1.0's
+arrival at both corners while the slice's boundary arcs stay within 5 ps of
+release 1.0's, and bank 2's old buffer, kept on its tap for the slice's
+hold, takes sites near its pins. The two paths that the tolerance guards
+are not worse: the claim loop keeps +136.4 ps (release 1.0: +124.9 ps) and
+the macros' input hold +32.1 ps (+32.8 ps).
+
 The saving rests on the register file's typical Liberty view, whose clock
 pins draw their energy at every edge whatever the enables are. A memory
 whose clock energy already depends on its enables would save less. Release

@@ -61,22 +61,27 @@ function_lane() {
   fi
   step function "pytest" "${tests[@]}"
 
-  # Release 1.0's top keeps its bench runs. Its sources are frozen, and its
-  # coverage and mutants were signed off with release 1.0, so only the
-  # shipped top of release 1.1 takes them here, to keep within the time.
+  # Releases 1.0 and 1.1 keep their bench runs. Their sources are frozen,
+  # and their coverage and mutants were signed off with them, so only the
+  # shipped design of release 1.2 takes those here, to keep within the time.
   step function "signoff function fpk_top" \
     signoff run signoff/fpk_top.toml -j "${function_threads}" --only lock,design,bench \
     --out build/signoff/ci-top-function
 
-  # Release 1.1, the shipped top, on the patched sources
+  # Release 1.1's top, on its patched sources
   step function "signoff function fpk_top_eco" \
-    signoff run signoff/fpk_top_eco.toml -j "${function_threads}" --only lock,design,bench,coverage,mutants \
+    signoff run signoff/fpk_top_eco.toml -j "${function_threads}" --only lock,design,bench \
     --out build/signoff/ci-top-eco-function
 
-  # Release 1.2's slice: the locked bench on its patched sources
-  step function "signoff function fpk_slice_lp" \
-    signoff run signoff/fpk_slice_lp.toml -j "${function_threads}" --only lock,design,bench \
-    --out build/signoff/ci-slice-lp-function
+  # Release 1.2, the shipped design: the whole top on its patched sources.
+  # The slice's bench is the same top-level bench on the same sources, so
+  # the slice takes only its lock and design checks.
+  step function "signoff function fpk_top_lp" \
+    signoff run signoff/fpk_top_lp.toml -j "${function_threads}" --only lock,design,bench,coverage,mutants \
+    --out build/signoff/ci-top-lp-function
+  step function "signoff design fpk_slice_lp" \
+    signoff run signoff/fpk_slice_lp.toml -j "${function_threads}" --only lock,design \
+    --out build/signoff/ci-slice-lp-design
 }
 
 # Layout lane

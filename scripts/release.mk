@@ -219,8 +219,13 @@ check-release-1.2-checksums:
 # sources and settings
 slice-lp: lp-final lp-views
 
+# The ECO slice has no placement stage of its own: its routed netlist, from
+# its final database, is proved against the patched RTL in its place.
+LP_PLACED_DB.eco = SLICE_PLACED_DB=$(LP_RESULTS)/6_final.odb
+LP_PLACED_DB.resynthesis =
+
 equiv-lp: lp-sources
-	$(LP_MAKE) equiv-slice equiv-slice-placed
+	$(LP_MAKE) $(LP_PLACED_DB.$(LP_LAYOUT)) equiv-slice equiv-slice-placed
 
 # Whole sign-off
 # Both levels from the committed files to GDS, then the sign-off command on
