@@ -41,10 +41,10 @@ design it changes the following.
      - new; every setup, hold and clock-to-output table of the slice within 3.3 ps of release 1.0's
      - takes the new views; the top's own Liberty, netlists and SPEF are release 1.1's
    * - Power at the workload
-     - each slice 14.47 mW against 31.72 mW, the block TOP_POWER against 259.4 mW
+     - each slice 14.47 mW against 31.72 mW, the block 121.5 mW against 259.4 mW
      - sizes the block's supply share again
    * - Worst static drop
-     - slice 0.13% against 0.31%, top TOP_DROP against 1.00%
+     - slice 0.13% against 0.31%, top 0.48% against 1.00%
      - nothing, both are within their shares of the 2%
    * - Registers, ports, protocol, reset, scan chains and constraints
      - unchanged

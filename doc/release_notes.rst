@@ -65,10 +65,10 @@ Results of release 1.2
      - 9.65 mW
    * - Power of the block at the workload
      - 259.4 mW
-     - TOP_POWER
+     - 121.5 mW
    * - Worst static drop, slice / top
      - 0.31% / 1.00%
-     - 0.13% / TOP_DROP
+     - 0.13% / 0.48%
    * - Boundary arcs of the slice's Liberty views
      - 
      - every table within 3.3 ps of release 1.0's

@@ -200,12 +200,67 @@ hold +16.5 ps at the fast corner (``scan_in[1]`` to
 ``slice-lp-eco-5`` the fast hold was +10.1 ps, inside a slice; the cause
 and the mend are in the slice's record (``runs/fpk_slice_lp.rst``, Hold).
 
+Recorded sign-off with the ECO slice
+------------------------------------
+
+``top-lp-signoff-1`` ran ``signoff run signoff/fpk_top_lp.toml -j 7
+--record`` in the project's build, after the slice's recorded run
+``slice-lp-eco-signoff-3``, on release 1.1's top with the slice of
+``slice-lp-eco-9`` merged into its GDS (GDS ``1d8c8bb4``, DEF ``72ebe954``
+written again from release 1.1's final database; ``make check-lp-top-def``
+passed). It wrote the figures of ``fpk_top_lp`` to ``runs/signoff.csv``::
+
+  PASS  frozen       18 of 18 items passed, 191 s
+  PASS  power        3 of 3 items passed, 587 s
+          note: each fpk_slice counts with the 14.47 mW of its own run
+  PASS  ir           2 of 2 items passed, 784 s
+  PASS  lvs          7 of 7 items passed, 798 s
+  PASS  mutants      2 of 2 items passed, 1877 s
+  PASS  drc          3 of 3 items passed, 3050 s
+          note: the deck ran on 233 of the die's 1161 windows; --seed draws others
+          note: 123569 markers lie in 14 rules that stock blocks break too, and are not judged
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        11 of 11 items passed, 0 s
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS fpk_top_lp: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+``frozen`` kept ports, logic, netlist, clock tree, placement, base layers,
+pins, pin order, outline and the wiring of M1 to M9 against release 1.1's
+DEF: 0 cells added, removed, resized or moved, 0 nets rerouted. ``levels``
+read the slice's verdict from ``slice-lp-eco-signoff-3``, and
+``scripts/slice_power.py used`` found that the top's power report counted
+each slice with that run's 14.47 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (``top-eco-signoff-3``)
+     - Release 1.2 (``top-lp-signoff-1``)
+   * - Power of the block at the workload
+     - 259.4 mW
+     - 121.5 mW (goal at most 135 mW)
+   * - Of it, the eight slices
+     - 253.8 mW
+     - 115.8 mW
+   * - Worst static drop
+     - 1.00%
+     - 0.48% (3.36 mV)
+   * - Setup / hold slack, top on the slice views
+     - +26.2 / +13.4 ps
+     - +26.2 / +13.4 ps
+   * - Flat timing, setup / hold
+     - +11.8 / +14.3 ps
+     - +11.8 / +14.3 ps
+
+The workload figures of both runs (``make workload-figures``): 20 runs
+read, 0 misses, 2.000 quads per cycle, kill latency 7, verdict latency 4.
+The run took 3,050 s on 7 threads beside DRC draws of both levels.
+
 What was not run
 ----------------
 
-No whole sign-off run of ``fpk_slice_lp`` or ``fpk_top_lp`` was made, so
-the top's power, drop, level check and the slice power step are untried on
-real reports (``scripts/slice_power.py`` was run on release 1.1's reports
-and on its own test cases). The trials ran on three threads beside other
-runs, and the first two took release 1.0 and 1.1's layouts from an earlier
-release run's build folder.
+The trials above ran on three threads beside other runs, and the first two
+took release 1.0 and 1.1's layouts from an earlier release run's build
+folder. The macros' power and timing rest on their typical view, so the
+power and drop figures are estimates.

@@ -59,3 +59,18 @@ fpk_top_eco,setup_slack_ns,0.026248
 fpk_top_eco,synth_cells,12157
 fpk_top_eco,timed_endpoints,13041
 fpk_top_eco,wire_length_um,249521
+fpk_top_lp,bench_kill_latency_max,7
+fpk_top_lp,bench_sustained_quads_per_cycle,2
+fpk_top_lp,bench_verdict_latency_max,4
+fpk_top_lp,cell_area_um2,2571.97
+fpk_top_lp,core_area_um2,111464
+fpk_top_lp,die_area_um2,112952
+fpk_top_lp,excepted_endpoints,0
+fpk_top_lp,exceptions,3
+fpk_top_lp,hold_slack_ns,0.013445
+fpk_top_lp,period_ns,1.176
+fpk_top_lp,power_mw,121.475
+fpk_top_lp,setup_slack_ns,0.026248
+fpk_top_lp,synth_cells,12157
+fpk_top_lp,timed_endpoints,13041
+fpk_top_lp,wire_length_um,249521
