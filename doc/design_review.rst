@@ -280,7 +280,7 @@ a row whose cover is still open says so.
      - The new slice is placed and routed again, so release 1.0's DRC draws do not cover it.
      - Minor
      - Every slice window is drawn at least once on the new slice's GDS, with seeds picked from the layout beforehand.
-     - DRC_LP7
+     - Every one of the 130 windows of the shipped ECO slice's GDS was drawn, all clean, in 15 draws with seeds picked from its layout (``runs/drc-sample.rst``); the release run's own draw is seed 0
    * - LP-8
      - Every gate is forced open in shift and in test mode, so an assertion that a gated clock pulses only with its enable fails there.
      - Minor

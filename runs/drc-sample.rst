@@ -256,13 +256,18 @@ Slice of release 1.2
 --------------------
 
 The slice of release 1.2 is an ECO on release 1.0's routed slice, so its
-GDS (``afc6283d…``, ``slice-lp-eco-5``) differs from release 1.0's in the
-windows of its 18 new cells and rerouted nets. Every slice window is drawn
-on it again, with seeds picked from its layout beforehand as for release
-1.0 (14 draws were estimated to reach all 130)::
+GDS differs from release 1.0's in the windows of its new cells and rerouted
+nets. Every slice window is drawn again on the shipped ECO's GDS
+(``a0271c68…``, ``slice-lp-eco-9``, which the release run rebuilt byte for
+byte), with seeds picked from its layout beforehand as for release 1.0: a
+draw favours the windows that hold more wires, so each seed's windows can
+be estimated from the DEF's wiring, and the seeds were chosen so that few
+draws reach every window. The three draws made earlier on the GDS of
+``slice-lp-eco-5`` (``afc6283d``; seeds 0, 30688 and 6167, all clean) are
+not counted, because that layout is not shipped::
 
   signoff run signoff/fpk_slice_lp.toml --only drc --seed SEED -j 2 --out build/drc-sample/slice-lp-SEED
-  python3 scripts/drc_windows.py --jobs 2 --gds build/fpk_slice_lp/final/fpk_slice.gds --top fpk_slice \
+  python3 scripts/drc_windows.py --jobs 3 --gds build/fpk_slice_lp/final/fpk_slice.gds --top fpk_slice \
       0=build/signoff/fpk_slice_lp SEED=build/drc-sample/slice-lp-SEED ...
 
 .. list-table::
@@ -272,25 +277,89 @@ on it again, with seeds picked from its layout beforehand as for release
      - Windows not checked before
      - Checked so far
      - Markers in the stock blocks' rules
-     - Time
-   * - 0 (``slice-lp-eco-signoff-2``)
+     - Time (2 threads)
+   * - 0 (``slice-lp-eco-signoff-3``)
      - 36
      - 36
-     - 17,653
-     -
+     - 17,647
+     - 1,137 s in the run
    * - 30688
      - 31
      - 67
-     - 17,410
-     - 1,642 s
+     - 17,406
+     - 783 s
    * - 6167
      - 19
      - 86
-     - 16,591
-     - 1,634 s
+     - 16,587
+     - 767 s
+   * - 5457
+     - 11
+     - 97
+     - 17,554
+     - 912 s
+   * - 7557
+     - 7
+     - 104
+     - 16,858
+     - 862 s
+   * - 3853
+     - 5
+     - 109
+     - 16,583
+     - 873 s
+   * - 10466
+     - 4
+     - 113
+     - 16,813
+     - 925 s
+   * - 653
+     - 3
+     - 116
+     - 16,829
+     - 930 s
+   * - 2489
+     - 3
+     - 119
+     - 17,118
+     - 930 s
+   * - 6334
+     - 3
+     - 122
+     - 17,092
+     - 792 s
+   * - 364
+     - 2
+     - 124
+     - 16,964
+     - 775 s
+   * - 893
+     - 2
+     - 126
+     - 16,711
+     - 792 s
+   * - 8535
+     - 2
+     - 128
+     - 17,018
+     - 905 s
+   * - 56
+     - 1
+     - 129
+     - 17,925
+     - 972 s
+   * - 25224
+     - 1
+     - 130
+     - 16,384
+     - 756 s
 
-Every draw was clean. 86 of the 130 windows have been checked; the other
-44 have not, and further draws are left to the release 1.2 work.
+Every draw was clean, and all 130 windows of the release 1.2 slice have
+been checked at least once (15 draws). Seed 0 is the draw of the recorded
+run ``slice-lp-eco-signoff-3`` and of the release run. The draws ran two
+or three side by side with the recorded runs of both levels. Seed 25224
+was picked last, for the one window, (1,0), that the first 14 had not
+reached.
 
 What was not checked
 --------------------
