@@ -144,12 +144,16 @@ TOP_LP_WITHDRAWN_STAGE_NAMES.eco := 5_route
 TOP_LP_WITHDRAWN_STAGE_NAMES.resynthesis := $(WITHDRAWN_STAGES)
 TOP_LP_WITHDRAWN_STAGES := $(foreach stage,$(TOP_LP_WITHDRAWN_STAGE_NAMES.$(LP_LAYOUT)),$(TOP_LP_WITHDRAWN)/fpk_slice/$(stage).v)
 TOP_LP_WITHDRAWN_ECO_STEPS.eco = $(wildcard $(LP)/eco/steps/*.def)
+# The flow's copy of the synthesized netlist, which only a slice laid out
+# from its floorplan has; the ECO slice's synthesized netlist is read from
+# its synthesis folder
+TOP_LP_WITHDRAWN_FLOW_SYNTH.resynthesis = $(SLICE_RESULTS)/1_2_yosys.v
 
 $(TOP_LP_WITHDRAWN)/fpk_slice/%.v $(TOP_LP_WITHDRAWN)/fpk_slice/%.def: $(SLICE_RESULTS)/%.odb
 	@mkdir -p $(@D)
 	$(call layout-script,flow/lib/abstract.tcl,$(@D)/$*.log,$(withdrawn_stage_settings))
 
-TOP_LP_WITHDRAWN_FILES = $(SLICE)/synth/fpk_slice.v $(wildcard $(SLICE)/synth/stages/*.v) $(SLICE_RESULTS)/1_2_yosys.v \
+TOP_LP_WITHDRAWN_FILES = $(SLICE)/synth/fpk_slice.v $(wildcard $(SLICE)/synth/stages/*.v) $(TOP_LP_WITHDRAWN_FLOW_SYNTH.$(LP_LAYOUT)) \
 	$(TOP_LP_WITHDRAWN_STAGES) $(TOP_LP_WITHDRAWN_STAGES:.v=.def) $(wildcard $(SLICE)/place/*.v $(SLICE)/place/*.def) \
 	$(TOP_LP_WITHDRAWN_ECO_STEPS.$(LP_LAYOUT)) \
 	$(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.def $(SLICE)/final/fpk_slice.def $(SLICE)/final/fpk_slice.gds \
