@@ -584,7 +584,7 @@ full sign-off would use. The parent should treat them as estimates.
    * - ``fakeregfile_64x64`` has a typical Liberty view only
      - Every path that starts or ends at a macro is timed with the typical view derated by the kit's own slow-to-typical ratio (1.51 late and 0.70 early, with the 5% OCV), so its slack is an estimate. No arc of the block's Liberty views passes through a macro, because every port has a register close to it. The macros' power is that of the typical view with 2.0 mW each added.
    * - DRC runs on sampled windows
-     - The sign-off deck ran on 36 of the slice's 130 windows (``slice-signoff-9``) and on 233 of the top's 1,161 (``top-signoff-9``). Further draws on the same layouts checked every window of the slice at least once in 14 draws, all of which passed. The release run's draw of the top and five further draws checked 795 of its 1,161 windows at least once, all clean; the other 366 have not been checked (record DRC on sampled windows). Markers of the rules that stock blocks of the kit also break are not judged.
+     - The sign-off deck ran on 36 of the slice's 130 windows (``slice-signoff-9``) and on 233 of the top's 1,161 (``top-signoff-9``). Further draws on the same layouts checked every window of the slice at least once in 14 draws, all of which passed. The release run's draw of the top and five further draws checked 795 of its 1,161 windows at least once, all clean; the other 366 have not been checked (record DRC on sampled windows). In release 1.2 every one of the 130 windows of the new slice's GDS was checked in 15 draws, all clean; the top's windows outside the slices are release 1.1's (README, Release 1.2). Markers of the rules that stock blocks of the kit also break are not judged.
    * - LVS extracts no devices
      - The kit has no LVS deck. The GDS's metal and vias were traced to the cells' pins and compared with the netlist, but no transistor was extracted.
    * - The kit has no antenna rules

@@ -95,7 +95,7 @@ the macros' input hold +32.1 ps (+32.8 ps).
 The saving rests on the register file's typical Liberty view, whose clock
 pins draw their energy at every edge whatever the enables are. A memory
 whose clock energy already depends on its enables would save less. Release
-1.2 is commit RELEASE_COMMIT, whose release run signed off ``fpk_slice_lp``
+1.2 is commit 844945e, whose release run signed off ``fpk_slice_lp``
 and ``fpk_top_lp`` with the release bars and passed every step (README,
 Release 1.2).
 

@@ -429,3 +429,104 @@ longer than in the run of 536c8d5.
 The figures of both levels are those of the run of 536c8d5 in the table
 above: setup +31.3 and +26.2 ps, hold +16.0 and +13.4 ps, drop 0.31% and
 1.00%, DRC on the release draw and LVS passed.
+
+Release 1.2
+-----------
+
+From the first recorded ECO slice to the release run, in the order run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What changed
+     - Result
+   * - ``slice-lp-eco-5``, ``slice-lp-eco-signoff-2``
+     - the ECO slice of the earlier record
+     - SIGNOFF PASS without the release bars; hold +9.3 ps against release
+       1.0's +16.0; clock table 14 of 16
+   * - ``slice-lp-eco-9``
+     - bank 2's old clock buffer kept on its tap (``make lp-hold-trace``
+       found the tap net's new route 12.5 ps late at two gates)
+     - hold +17.2 ps in the slice's own timing; arcs within 3.3 ps; clock
+       table 13 of 16, three listed misses
+   * - ``slice-lp-eco-signoff-3``
+     - ``[frozen]`` against release 1.0's final slice DEF, the ECO's goals,
+       recorded
+     - SIGNOFF PASS, 29 passed; 14.47 mW; hold +15.8 ps
+   * - ``top-lp-signoff-1``
+     - the top with the new slice, recorded, DRC included
+     - SIGNOFF PASS, 30 passed; 121.5 mW; drop 0.48%
+   * - release run of 4018168 (``slice-lp-eco-signoff-4``, ``top-lp-signoff-2``)
+     - ``make signoff RELEASE=1`` from a clean checkout
+     - 16 of 17 steps; both levels SIGNOFF PASS with the release bars; the
+       withdrawn-shape check asked for a file that the ECO slice does not
+       have
+   * - release run of 844945e (``slice-lp-eco-signoff-5``, ``top-lp-signoff-3``)
+     - the withdrawn-shape check reads the ECO slice's own files
+     - 17 of 17 steps in 53 minutes
+
+The release run of 844945e, step by step (8 threads; DRC draws of the
+release 1.1 top ran beside it on 8 more):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - Release 1.0 slice layout and views
+     - pass
+     - 85 s
+   * - Release 1.0 top layout
+     - pass
+     - 75 s
+   * - Release 1.1 ECO
+     - pass
+     - 46 s
+   * - Release 1.0 and 1.1 checksums
+     - pass: top GDS ``e0045d56`` and ``835e68f2``, DEF ``b0deb6b5`` and ``37da656e``
+     - 0 s
+   * - Release 1.2 slice layout and views
+     - pass
+     - 99 s
+   * - Release 1.2 slice equivalence with the RTL
+     - pass: synthesized and routed netlists proved
+     - 17 s
+   * - Release 1.2 slice clock pins and boundary arcs against release 1.0
+     - pass: abstract equal, 13 of 16 pin-corners and 3 listed misses,
+       every arc within 3.3 ps
+     - 19 s
+   * - Release 1.2 top: GDS merge, DEF held to release 1.1's, routed timing
+     - pass
+     - 37 s
+   * - Release 1.2 checksums
+     - pass: slice GDS ``a0271c68``, DEF ``917abe93``; top GDS ``1d8c8bb4``, DEF ``72ebe954``
+     - 1 s
+   * - Hand-off views, abstracts equal to release 1.0's
+     - pass, model check within 1.68 ps
+     - 28 s
+   * - Sign-off of ``fpk_slice_lp`` with the release bars (``slice-lp-eco-signoff-5``)
+     - SIGNOFF PASS, 30 passed, ``frozen`` 6 of 6, ``record`` 17 of 17
+     - 826 s
+   * - The slice's power for the top
+     - 14.47 mW
+     - 0 s
+   * - Sign-off of ``fpk_top_lp`` with the release bars (``top-lp-signoff-3``)
+     - SIGNOFF PASS, 31 passed, ``frozen`` 18 of 18, ``goals`` 11 of 11,
+       ``record`` 17 of 17, ``levels`` and ``lock`` passed
+     - 1,938 s
+   * - The slice's power as the top counted it
+     - 14.47 mW a slice
+     - 0 s
+   * - Workload figures on the RTL and both netlists of both levels
+     - 20 runs read, 0 misses
+     - 0 s
+   * - Flat timing, both modes, slow and fast
+     - 4 runs, 0 misses; +11.8 ps setup, +14.3 ps hold
+     - 12 s
+   * - Own checks
+     - seven of seven passed: scan shift of the slice (2 chains) and the
+       top (16 chains), SLVT share, four-state reset on the patched RTL,
+       clock report, floorplan and scan targets, withdrawn shape
+     - 46 s

@@ -224,6 +224,75 @@ which hold rerouted wires only and which no draw has reached yet::
   (5,22) (6,11) (6,13) (6,23) (7,16) (7,19) (8,16) (8,18) (9,16) (9,18)
   (9,20) (9,21) (9,24) (10,17) (10,18) (10,22) (11,24)
 
+The 39 windows left
+~~~~~~~~~~~~~~~~~~~
+
+Five further draws on the same GDS, with seeds picked beforehand from the
+layout's wiring to reach the 39 windows in few draws (seed 2104 from an
+earlier pick, then 6618, 15474, 13692 and 5253), ran on 2 or 3 threads
+beside the release 1.2 runs, with the command above::
+
+  python3 scripts/drc_windows.py --jobs 4 --gds build/fpk_top_eco/final/fpk_top.gds --top fpk_top \
+      --targets THE_39_WINDOWS 2104=build/drc-sample/top-eco-2104 6618=build/drc-sample/top-eco-6618 \
+      15474=build/drc-sample/top-eco-15474 13692=build/drc-sample/top-eco-13692 5253=build/drc-sample/top-eco-5253
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Of the 39 windows
+     - Markers in the stock blocks' rules
+     - Time
+   * - 2104
+     - 4
+     - 122,872
+     - 3 threads, about 70 min
+   * - 6618
+     - 15
+     - 121,787
+     - 6,687 s on 2 threads
+   * - 15474
+     - 11
+     - 118,216
+     - 6,581 s on 2 threads
+   * - 13692
+     - 6
+     - 120,596
+     - 6,451 s on 2 threads
+   * - 5253
+     - 3
+     - 124,370
+     - 6,471 s on 2 threads
+
+Every draw was clean, and ``drc_windows.py --targets`` passes on all 39:
+every one of the 195 ECO windows of the earlier list has now been checked.
+The five draws reached 653 windows of the whole die between them.
+
+On this machine ``scripts/eco_windows.py`` lists 196 windows, not 195 (18
+with new cells, 178 with rerouted wires only), from the same DEF and lists
+of cells and nets; the cause was not found, and the KLayout module here is
+0.30.12. Each of the 39 is among the 196. Of the 196, the five draws above
+reached 133; the earlier draws' window lists were not kept on this
+machine, so the other 63 were set against those draws' windows as
+estimated from the layout (the estimate named 232 of seed 2104's 233
+windows right), which leaves (3,18) and (4,23), two wire-only windows not
+in the earlier list.
+
+On a later machine the release 1.1 top was built again from the committed
+files, byte for byte (GDS ``835e68f2``, DEF ``37da656e``), and one more draw,
+seed 40052, picked beforehand from the layout's wiring to reach those two
+windows, ran on it with 14 threads beside other draws (2,334 s)::
+
+  signoff run signoff/fpk_top_eco.toml --only drc --seed 40052 -j 14 --out build/drc-sample/top-eco-40052
+  python3 scripts/drc_windows.py --jobs 2 --gds build/fpk_top_eco/final/fpk_top.gds --top fpk_top \
+      --targets THE_196_WINDOWS 40052=build/drc-sample/top-eco-40052
+
+It passed, with 123,378 markers in the 14 rules that stock blocks of the
+kit also break and none outside them, and checked 50 of the 196 windows,
+(3,18) and (4,23) among them. With it every one of the 196 windows has been
+drawn, 133 of them by the five draws above as read back, and the rest by
+the earlier draws as estimated from the layout.
+
 Whole die
 ---------
 

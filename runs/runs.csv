@@ -77,3 +77,7 @@ slice-lp-eco-signoff-2,fpk_slice_lp,sign-off with --record on slice-lp-eco-5 in 
 slice-lp-eco-9,fpk_slice_lp,ECO on release 1.0's routed slice with bank 2's old buffer kept on clknet_leaf_27_clk (hold +17.2 ps; macro clock pins -9.4 to +11.1 ps; arcs within 3.3 ps),23.2,0.0,17.2,,0,
 slice-lp-eco-signoff-3,fpk_slice_lp,sign-off with --record on slice-lp-eco-9 in the project's build ([frozen] from release 1.0's final DEF; SIGNOFF PASS; 29 passed with drc on 36 of 130 windows; power 14.47 mW),31.2,0.0,15.8,,0,4605
 top-lp-signoff-1,fpk_top_lp,sign-off with --record of release 1.1's top with the slice of slice-lp-eco-9 in the project's build (SIGNOFF PASS; 30 passed with drc on 233 of 1161 windows; frozen with every kind kept: 0 cells added; power 121.5 mW against 135),26.2,0.0,13.4,,0,
+slice-lp-eco-signoff-4,fpk_slice_lp,sign-off --release (make signoff RELEASE=1 at 4018168; SIGNOFF PASS; record compared; the run passed 16 of 17 steps),31.2,0.0,15.8,,0,4605
+top-lp-signoff-2,fpk_top_lp,sign-off --release (make signoff RELEASE=1 at 4018168; SIGNOFF PASS; record compared; the run passed 16 of 17 steps),26.2,0.0,13.4,,0,
+slice-lp-eco-signoff-5,fpk_slice_lp,sign-off --release (make signoff RELEASE=1 at 844945e; SIGNOFF PASS; record compared),31.2,0.0,15.8,,0,4605
+top-lp-signoff-3,fpk_top_lp,sign-off --release (make signoff RELEASE=1 at 844945e; SIGNOFF PASS; record compared; run 17 of 17 steps),26.2,0.0,13.4,,0,

@@ -5,6 +5,98 @@ The lines below are copied from the sign-off command's output. Only the
 verdict line of each check is kept, with the notes that say what a check
 left out or estimated, and the figures line where the run printed it.
 
+``fpk_slice_lp``, ``slice-lp-eco-signoff-5`` (release 1.2 run, release bars)
+-------------------------------------------------------------------------------
+
+``make signoff RELEASE=1`` from a clean checkout of commit 844945e, with
+``build/`` empty, on the release 1.2 slice made as an ECO on the rebuilt
+release 1.0 slice::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  equiv        6 of 6 items passed, 140 s
+          note: compared only with scan_en = 0, test_mode = 0
+          note: outputs not compared: scan_out[0], scan_out[1]
+  PASS  slack        36 of 36 items passed, 156 s
+          note: paths that touch fakeregfile_64x64 are estimates: the timing views are typical only
+  PASS  frozen       6 of 6 items passed, 164 s
+          note: placement: frozen.except allows 3 changes
+  PASS  lvs          7 of 7 items passed, 202 s
+          note: black boxes with no layout, taken as their LEF pins: fakeregfile_64x64
+          note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+  PASS  coverage     3 of 3 items passed, 309 s
+  PASS  rtl          7 of 7 items passed, 381 s
+          note: compared only with scan_en = 0, test_mode = 0
+          note: outputs not compared: scan_out[0], scan_out[1]
+          note: not a full proof: 1 of 11875 compare points rest on 20000 random cycles (u_claim.stage_a_word_valid)
+  PASS  bench        15 of 15 items passed, 534 s
+          note: tested through a level above, as fpk_tb.dut.u_slice0, fpk_tb.dut.u_slice1, fpk_tb.dut.u_slice2, fpk_tb.dut.u_slice3, fpk_tb.dut.u_slice4 and 3 more
+  PASS  routing      6 of 6 items passed, 611 s
+          note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+  PASS  power        3 of 3 items passed, 686 s
+          note: activity comes from a run without cell delays, so glitch power is left out
+          note: the power of fakeregfile_64x64 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+  PASS  ir           2 of 2 items passed, 752 s
+          note: static, with ideal supplies: VDD over its 80 pin shapes on M5; VSS over its 81 pin shapes on M5
+  PASS  drc          3 of 3 items passed, 757 s
+          note: black boxes with no layout, taken as their LEF pins: fakeregfile_64x64
+          note: the deck ran on 36 of the die's 130 windows; --seed draws others
+          note: 17647 markers lie in 8 rules that stock blocks break too, and are not judged
+  PASS  mutants      2 of 2 items passed, 821 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        7 of 7 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  figures: bench_sustained_quads_per_cycle=2 bench_kill_latency_max=7 bench_verdict_latency_max=4 synth_cells=28769 die_area_um2=11160 core_area_um2=10704 cell_area_um2=4604.6 wire_length_um=2.6824e+05 power_mw=14.473 period_ns=1.176 setup_slack_ns=0.031198 hold_slack_ns=0.01584 timed_endpoints=20342 exceptions=3 excepted_endpoints=0
+  SIGNOFF PASS fpk_slice_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The other checks of the run (size, structure, grid, design, placement,
+parasitics, electrical, corners, macros, crossings, exceptions,
+constrained, clocks, sdc, gatesim) passed too. The mutants check's draw
+left survivor 97, proved to change no output (``runs/lp-bench.rst``).
+
+``fpk_top_lp``, ``top-lp-signoff-3`` (release 1.2 run, release bars)
+--------------------------------------------------------------------
+
+The same run, on release 1.1's top with the new slice merged in, after the
+slice's run::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  slack        36 of 36 items passed, 120 s
+          note: timed by the project's Liberty views as given, not flat: fpk_slice
+  PASS  frozen       18 of 18 items passed, 121 s
+  PASS  equiv        6 of 6 items passed, 149 s
+          note: compared only with scan_en = 0, test_mode = 0
+          note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
+  PASS  rtl          6 of 6 items passed, 344 s
+          note: compared only with scan_en = 0, test_mode = 0
+          note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
+  PASS  routing      6 of 6 items passed, 354 s
+          note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+  PASS  coverage     3 of 3 items passed, 356 s
+  PASS  bench        15 of 15 items passed, 366 s
+  PASS  power        3 of 3 items passed, 418 s
+          note: activity comes from a run without cell delays, so glitch power is left out
+          note: each fpk_slice counts with the 14.47 mW of its own run
+  PASS  ir           2 of 2 items passed, 553 s
+          note: static, with ideal supplies: VDD at the 1050 points of power.sources; VSS at the 810 points of power.sources
+  PASS  lvs          7 of 7 items passed, 561 s
+          note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+          note: traced to their pins, and not checked inside: fpk_slice
+  PASS  mutants      2 of 2 items passed, 1306 s
+  PASS  drc          3 of 3 items passed, 1934 s
+          note: the deck ran on 233 of the die's 1161 windows; --seed draws others
+          note: 123569 markers lie in 14 rules that stock blocks break too, and are not judged
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        11 of 11 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  figures: bench_sustained_quads_per_cycle=2 bench_kill_latency_max=7 bench_verdict_latency_max=4 synth_cells=12157 die_area_um2=1.1295e+05 core_area_um2=1.1146e+05 cell_area_um2=2572 wire_length_um=2.4952e+05 power_mw=121.48 period_ns=1.176 setup_slack_ns=0.026248 hold_slack_ns=0.013445 timed_endpoints=13041 exceptions=3 excepted_endpoints=0
+  SIGNOFF PASS fpk_top_lp: 31 passed; not applicable: antenna, rebuilt, faults
+
+The other checks of the run (size, structure, design, placement,
+parasitics, electrical, corners, crossings, grid, macros, exceptions,
+constrained, clocks, sdc, gatesim) passed too. The mutants check's draw
+left survivor 99, release 1.0's, proved to change no output
+(``runs/mutants.rst``).
+
 ``fpk_top_eco``, ``top-eco-signoff-3`` (release 1.1 run, release bars)
 ----------------------------------------------------------------------
 
