@@ -268,35 +268,109 @@ Every draw was clean, and ``drc_windows.py --targets`` passes on all 39:
 every one of the 195 ECO windows of the earlier list has now been checked.
 The five draws reached 653 windows of the whole die between them.
 
-On this machine ``scripts/eco_windows.py`` lists 196 windows, not 195 (18
-with new cells, 178 with rerouted wires only), from the same DEF and lists
-of cells and nets; the cause was not found, and the KLayout module here is
-0.30.12. Each of the 39 is among the 196. Of the 196, the five draws above
-reached 133; the earlier draws' window lists were not kept on this
-machine, so the other 63 were set against those draws' windows as
-estimated from the layout (the estimate named 232 of seed 2104's 233
-windows right), which leaves (3,18) and (4,23), two wire-only windows not
-in the earlier list.
+On the machine of that run ``scripts/eco_windows.py`` listed 196 windows,
+not 195 (18 with new cells, 178 with rerouted wires only), from the same
+DEF and lists of cells and nets; the cause was not found (the KLayout module
+there and on the later machine is 0.30.12). Each of the 39 is among the 196.
+The five earlier draws' window lists had not been kept there, so their
+windows were estimated from the layout, which left (3,18) and (4,23), two
+wire-only windows not in the earlier list.
+
+All 196, read back
+~~~~~~~~~~~~~~~~~~
 
 On a later machine the release 1.1 top was built again from the committed
-files, byte for byte (GDS ``835e68f2``, DEF ``37da656e``), and one more draw,
-seed 40052, picked beforehand from the layout's wiring to reach those two
-windows, ran on it with 14 threads beside other draws (2,334 s)::
+files, byte for byte (GDS ``835e68f2``, DEF ``37da656e``, ``make
+eco-top``), and ``eco_windows.py`` again listed 196 windows. One more draw,
+seed 40052, picked beforehand from the layout's wiring to reach (3,18) and
+(4,23), ran on it, and the ten earlier draws were run again on the same
+GDS, so that the windows of every draw are read back rather than
+estimated::
 
-  signoff run signoff/fpk_top_eco.toml --only drc --seed 40052 -j 14 --out build/drc-sample/top-eco-40052
-  python3 scripts/drc_windows.py --jobs 2 --gds build/fpk_top_eco/final/fpk_top.gds --top fpk_top \
-      --targets THE_196_WINDOWS 40052=build/drc-sample/top-eco-40052
+  signoff run signoff/fpk_top_eco.toml --only drc --seed SEED -j THREADS --out build/drc-sample/top-eco-SEED
+  python3 scripts/drc_windows.py --jobs 8 --gds build/fpk_top_eco/final/fpk_top.gds --top fpk_top \
+      --targets THE_196_WINDOWS 0=build/drc-sample/top-eco-0 1350=build/drc-sample/top-eco-1350 ... \
+      40052=build/drc-sample/top-eco-40052
 
-It passed, with 123,378 markers in the 14 rules that stock blocks of the
-kit also break and none outside them, and checked 50 of the 196 windows,
-(3,18) and (4,23) among them. With it every one of the 196 windows has been
-drawn, 133 of them by the five draws above as read back, and the rest by
-the earlier draws as estimated from the layout.
+Each of the ten repeated draws passed with the same count of markers in
+the stock blocks' rules as its first run (the tables above), which shows
+that each drew the same windows. Seed 40052 passed with 123,378 such
+markers and none outside those rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Of the 196 windows
+     - Not checked by the draws above it
+     - Checked so far
+     - Threads, time
+   * - 0
+     - 51
+     - 51
+     - 51
+     - 2, 8,693 s
+   * - 1350
+     - 71
+     - 41
+     - 92
+     - 2, 8,657 s
+   * - 3576
+     - 62
+     - 27
+     - 119
+     - 2, 8,607 s
+   * - 1311
+     - 65
+     - 21
+     - 140
+     - 2, 8,840 s
+   * - 146
+     - 59
+     - 13
+     - 153
+     - 2, 8,247 s
+   * - 2104
+     - 50
+     - 5
+     - 158
+     - 3, 4,241 s
+   * - 6618
+     - 58
+     - 15
+     - 173
+     - 3, 4,198 s
+   * - 15474
+     - 59
+     - 11
+     - 184
+     - 3, 4,150 s
+   * - 13692
+     - 59
+     - 6
+     - 190
+     - 3, 4,182 s
+   * - 5253
+     - 50
+     - 4
+     - 194
+     - 3, 4,325 s
+   * - 40052
+     - 50
+     - 2
+     - 196
+     - 14, 2,334 s
+
+``drc_windows.py --targets`` passes: all 196 windows that hold a new cell
+or a rerouted wire of the release 1.1 ECO, the 18 with new cells among
+them, have been checked in eleven clean draws. Between them the eleven
+draws checked 975 of the die's 1,161 windows. The times are those of the
+deck, with the draws side by side on 15 cores.
 
 Whole die
 ---------
 
-Outside the ECO's 195 windows the layouts of release 1.0 and 1.1 are the
+Outside the ECO's windows the layouts of release 1.0 and 1.1 are the
 same, so a draw on either GDS counts there for both, while inside them a
 draw counts only for the GDS that it read. ``drc_windows.py --list`` wrote
 each draw's windows, and the union was taken by that rule:
