@@ -247,8 +247,9 @@ Register port and ``reg_phase``
 
 The AXI4-Lite slave runs on ``reg_clk``, which exists only inside the block.
 The parent's AXI4-Lite master must run on the same edges, and ``reg_phase``
-tells it where they are. ``reg_phase`` is 1 in each ``clk`` cycle that ends
-with a rising edge of ``reg_clk``. The master can use it in one of two ways.
+tells it where they are. Once the block has been reset, ``reg_phase`` is 1 in
+each ``clk`` cycle that ends with a rising edge of ``reg_clk``. The master can
+use it in one of two ways.
 
 * Run the master on ``clk`` and let its registers load only when
   ``reg_phase`` is 1. Its paths to and from the block then have two core
@@ -264,7 +265,7 @@ present its signals for those edges.
 load enable or gate has 706 ps of the core cycle. The AXI4-Lite ports have
 1,180 ps on each side of the 2,352 ps ``reg_clk`` period.
 
-From the second cycle of a reset ``reg_phase`` is 1 in every cycle and
+From the third cycle of a reset ``reg_phase`` is 1 in every cycle and
 ``reg_clk`` follows ``clk``. After reset ``reg_phase`` is 1 once more, then
 0, and alternates from there. The slave accepts its first address at the
 third ``reg_clk`` edge after ``rst_n`` is first sampled 1, five ``clk``
@@ -389,9 +390,9 @@ larger load must be timed again with the Liberty views.
      - ``clk``
      - 706 ps
    * - Scan, in ``func``
-     - ``scan_in`` in, ``scan_out`` out, ``scan_en`` in
+     - ``scan_in`` in, ``scan_out`` out
      - ``clk``
-     - 470 ps for ``scan_in``, 706 ps for ``scan_out`` and ``scan_en``
+     - 470 ps for ``scan_in``, 706 ps for ``scan_out``
    * - Scan, in ``shift``
      - ``scan_in``, ``scan_out``, ``scan_en``
      - ``clk`` at 10 ns

@@ -47,7 +47,7 @@ Ports
    * - ``reg_phase``
      - 1
      - out
-     - 1 in each ``clk`` cycle that ends with a rising edge of ``reg_clk``
+     - 1 in each ``clk`` cycle that ends with a rising edge of ``reg_clk``, from the third cycle of the first reset on
    * - ``qin_valid``
      - 2
      - in
@@ -179,9 +179,11 @@ bit of ``kill_credit`` that is 1 at an edge returns one. The two bits only
 allow two returns per cycle, so a credit for a kill sent on lane 0 can come
 back on either bit. A front end with a separate buffer per lane does not fit
 this port. The front end must not return more credits than kills it has
-received since reset. Kills use lane 0 before lane 1. Credits returned while
-``rst_n`` is 0 are ignored, and the count goes back to 16, because the front
-end's kill buffer is reset with the block. Reset gives the cycles around a
+received since reset. A kill counts as received in the cycle in which
+``kill_valid`` shows it, so its credit can be returned in that cycle. Kills
+use lane 0 before lane 1. Credits returned while ``rst_n`` is 0 are ignored,
+and the count goes back to 16, because the front end's kill buffer is reset
+with the block. Reset gives the cycles around a
 reset in which a credit is counted.
 
 A kill is sent at the edge that loads it into the kill-out register, and
@@ -507,7 +509,7 @@ register changes nothing. ``axi_wstrb`` selects the bytes written.
      - ``KILL_COUNT``
      - RO
      - 0
-     - Kills sent, modulo 2\ :sup:`32`
+     - Kills sent, each counted at the edge that ends the cycle in which ``kill_valid`` shows it (one edge after the edge that sends it), modulo 2\ :sup:`32`
    * - 0x018
      - ``VERDICT_COUNT``
      - RO
@@ -519,9 +521,13 @@ register changes nothing. ``axi_wstrb`` selects the bytes written.
      - 0
      - Free for software
 
-Counters count while ``CONTROL[0]`` is 1. A counter read returns the count at
-the ``reg_clk`` edge that accepts the read address. A clear at an edge wins
-over a count at that edge.
+Counters count while ``CONTROL[0]`` is 1. A new ``CONTROL[0]`` applies from
+the ``clk`` edge after the one that performs the write. A counter read
+returns the count as it stands in the cycle that ends with the ``reg_clk``
+edge that accepts the read address, as a ``STATUS`` read does. It holds the
+events of earlier edges and none of that edge's. A clear at an edge wins over
+a count at that edge. Bits that the table does not define read 0, and a write
+to them changes nothing.
 
 ``CREDIT_EXCESS`` is sticky. It is set at every ``clk`` edge that drops a
 credit (see Excess credits), and it stays 1 until software clears it or the
@@ -540,13 +546,13 @@ In release 1.0 ``CONTROL[2]`` and ``STATUS[8]`` read 0, and a write to
 ``CONTROL[2]`` changes nothing.
 
 The slave takes a write address and its data in any order, in one cycle or
-in different cycles. It performs the write at the first ``reg_clk`` edge at
-which it holds both, and raises ``axi_bvalid`` after that edge. It takes a
-new write address or data only after the response of the previous write has
-been accepted. A read raises ``axi_rvalid`` after the edge that accepts its
-address, and the next read address is taken after that response has been
-accepted. ``axi_bvalid`` and ``axi_rvalid`` hold, with their data, until the
-handshake.
+in different cycles. It performs the write at the ``reg_clk`` edge after the
+one at which it takes the later of the address and the data, and raises
+``axi_bvalid`` after that edge. It takes a new write address or data only
+after the response of the previous write has been accepted. A read raises
+``axi_rvalid`` after the edge that accepts its address, and the next read
+address is taken after that response has been accepted. ``axi_bvalid`` and
+``axi_rvalid`` hold, with their data, until the handshake.
 
 AXI4-Lite ports:
 

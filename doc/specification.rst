@@ -605,9 +605,11 @@ gate's output pin with ``-edges {1 2 5}`` (the first rise, first fall and
 third rise of ``clk``). A ``-divide_by 2`` clock would claim a 1,176 ps high
 time and would time pulse width wrongly.
 
-The output ``reg_phase`` is a copy of the phase register. It is 1 in the
-``clk`` cycle that ends with a rising edge of ``reg_clk``, which lets a master
-outside the block find the register clock's edges.
+The output ``reg_phase`` leaves a register of its own. ``reg_phase`` toggles
+with the phase register and is set with it during reset, so it matches it
+from the first reset on. It is 1 in the ``clk`` cycle that ends with a rising
+edge of ``reg_clk``, which lets a master outside the block find the register
+clock's edges.
 
 ::
 
@@ -785,7 +787,7 @@ five rows are the specification's, and the others are ours.
      - ``clk`` in ``func``
      - 470 ps (40% of the period)
      - 0
-   * - ``scan_out``, ``scan_en``
+   * - ``scan_out``
      - ``clk`` in ``func``
      - 706 ps (60% of the period)
      - 0
