@@ -53,6 +53,21 @@ lp-designs:
 check-lp-designs:
 	$(PYTHON) scripts/lp_designs.py --check
 
+# Gate names
+# The slice's ECO (flow/fpk_slice_lp/eco.mk) finds its gates in the patched
+# netlist by name, a read and a write gate of LP_ECO_GATE_MASTER for each of
+# the four banks, and stops unless it finds all eight. This check holds the
+# netlist to the same names without a layout, so that a patch or constraint
+# that renames or loses a gate fails where the ECO does not run.
+# tests/test_lp_gates.py sees it fail on a renamed, missing, doubled or
+# stray gate and on a gate of another master.
+.PHONY: check-lp-gates
+
+LP_ECO_BANKS := 4
+
+check-lp-gates: $(LP)/synth/fpk_slice.v scripts/check_lp_gates.py
+	$(PYTHON) scripts/check_lp_gates.py $< --master $(LP_ECO_GATE_MASTER) --banks $(LP_ECO_BANKS)
+
 # Bench runs in the simulator
 # Every run of the new slice's design file runs on the patched sources of
 # release 1.2 and on those of release 1.1, with the bench's transfer trace

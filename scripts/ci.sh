@@ -64,9 +64,12 @@ function_lane() {
   # Releases 1.0 and 1.1 keep their bench runs. Their sources are frozen,
   # and their coverage and mutants were signed off with them, so only the
   # shipped design of release 1.2 takes those here, to keep within the time.
-  step function "signoff function fpk_top" \
-    signoff run signoff/fpk_top.toml -j "${function_threads}" --only lock,design,bench \
-    --out build/signoff/ci-top-function
+  # Release 1.0's top has the slice's bench, the same twelve runs of the
+  # same testbench on the same sources, which the slice's run above has
+  # just passed, so it takes only its lock and design checks.
+  step function "signoff design fpk_top" \
+    signoff run signoff/fpk_top.toml -j "${function_threads}" --only lock,design \
+    --out build/signoff/ci-top-design
 
   # Release 1.1's top, on its patched sources
   step function "signoff function fpk_top_eco" \
@@ -108,6 +111,22 @@ layout_lane() {
   step layout "signoff early fpk_top_eco" \
     signoff run signoff/fpk_top_eco.toml -j "${layout_threads}" --early build/fpk_top_eco/patched/fpk_top.v \
     --out build/signoff/ci-top-eco-early
+
+  # Release 1.2, the shipped design: the slice synthesized from its patched
+  # sources and proved equal to them, the names of the register-file clock
+  # gates that its ECO lays out, and the early constraint check of both
+  # levels on the netlists that this lane synthesized or patched. The ECO
+  # itself, and so the slice's own views, need release 1.0's routed slice,
+  # which CI does not build: the top's early check reads the views of
+  # release 1.0's slice that this lane made at placement.
+  step layout "release 1.2 slice synthesis and equivalence" "${make[@]}" lp-equiv
+  step layout "release 1.2 gate names" "${make[@]}" check-lp-gates
+  step layout "signoff early fpk_slice_lp" \
+    signoff run signoff/fpk_slice_lp.toml -j "${layout_threads}" --early build/fpk_slice_lp/synth/fpk_slice.v \
+    --out build/signoff/ci-slice-lp-early
+  step layout "signoff early fpk_top_lp" \
+    signoff run signoff/fpk_top_lp.toml -j "${layout_threads}" -D slice=fpk_slice \
+    --early build/fpk_top_eco/patched/fpk_top.v --out build/signoff/ci-top-lp-early
 
   # Withdrawn memory shape in RTL, netlists and DEFs
   step layout "withdrawn shape" "${make[@]}" check-withdrawn
