@@ -64,6 +64,7 @@ function_lane() {
   # Releases 1.0 and 1.1 keep their bench runs. Their sources are frozen,
   # and their coverage and mutants were signed off with them, so only the
   # shipped design of release 1.2 takes those here, to keep within the time.
+  # Its coverage counts the lines and branches of the top and the slice.
   # Release 1.0's top has the slice's bench, the same twelve runs of the
   # same testbench on the same sources, which the slice's run above has
   # just passed, so it takes only its lock and design checks.
@@ -138,11 +139,6 @@ layout_lane() {
   # the gate assertions on. They run here because the simulation lane is the
   # longer one.
   step layout "release 1.2 port traces and gates" "${make[@]}" trace-compare-lp lp-owner-ram-test
-
-  # The slice's coverage closes this lane, so that both lanes take about as
-  # long.
-  step layout "signoff coverage fpk_slice" \
-    signoff run signoff/fpk_slice.toml -j "${layout_threads}" --only coverage --out build/signoff/ci-slice-coverage
 }
 
 # Sources that both lanes read
