@@ -6,18 +6,20 @@ cd "$(dirname "$0")/.."
 
 threads="${THREADS:-8}"
 
-# Two lanes run side by side and share the threads: the simulations, and the
-# layout with the checks on it. The layout lane gets a quarter, because the
-# mutants take most of the processor time. With one thread the lanes take
-# turns.
+# Three lanes run side by side and share the threads: the shipped design's
+# function checks, which hold the mutants and take most of the processor
+# time, the other simulations with release 1.2's slice netlist, and the
+# layout with the checks on it. The first lane gets half of the threads and
+# the others a quarter each. With fewer than four threads the lanes take
+# turns, each with all of them.
+mutant_threads=$((threads / 2))
+function_threads=$((threads / 4))
 layout_threads=$((threads / 4))
-if [ "${layout_threads}" -lt 1 ]; then
-  layout_threads=1
-fi
-function_threads=$((threads - layout_threads))
 side_by_side=1
 if [ "${function_threads}" -lt 1 ]; then
-  function_threads=1
+  mutant_threads="${threads}"
+  function_threads="${threads}"
+  layout_threads="${threads}"
   side_by_side=0
 fi
 
@@ -44,9 +46,9 @@ step() {
   echo "${verdict} ${name}" >> "${log}/${lane}.steps"
 }
 
-# Simulation lane
-# The top's function checks go in one sign-off run, coverage included, with
-# the mutants drawn at the top, where the slice stands.
+# Function lane
+# Releases 1.0 and 1.1, the design files of release 1.2's slice and its
+# netlist
 function_lane() {
   step function "signoff function fpk_slice" \
     signoff run signoff/fpk_slice.toml -j "${function_threads}" --only lock,design,bench \
@@ -77,15 +79,36 @@ function_lane() {
     signoff run signoff/fpk_top_eco.toml -j "${function_threads}" --only lock,design,bench \
     --out build/signoff/ci-top-eco-function
 
-  # Release 1.2, the shipped design: the whole top on its patched sources.
-  # The slice's bench is the same top-level bench on the same sources, so
-  # the slice takes only its lock and design checks.
-  step function "signoff function fpk_top_lp" \
-    signoff run signoff/fpk_top_lp.toml -j "${function_threads}" --only lock,design,bench,coverage,mutants \
-    --out build/signoff/ci-top-lp-function
+  # Release 1.2's slice has the same top-level bench on the same sources as
+  # its top, whose run is in the lane of its own below, so the slice takes
+  # only its lock and design checks.
   step function "signoff design fpk_slice_lp" \
     signoff run signoff/fpk_slice_lp.toml -j "${function_threads}" --only lock,design \
     --out build/signoff/ci-slice-lp-design
+
+  # Release 1.2's slice synthesized from its patched sources and proved
+  # equal to them, the names of the register-file clock gates that its ECO
+  # lays out, and the early constraint check on that netlist
+  local make=(make THREADS="${function_threads}" EQUIV_THREADS="${function_threads}")
+  step function "release 1.2 slice synthesis and equivalence" "${make[@]}" lp-equiv
+  step function "release 1.2 gate names" "${make[@]}" check-lp-gates
+  step function "signoff early fpk_slice_lp" \
+    signoff run signoff/fpk_slice_lp.toml -j "${function_threads}" --early build/fpk_slice_lp/synth/fpk_slice.v \
+    --out build/signoff/ci-slice-lp-early
+
+  # Release 1.2's port traces in every bench run against release 1.1's, with
+  # the gate assertions on
+  step function "release 1.2 port traces and gates" "${make[@]}" trace-compare-lp lp-owner-ram-test
+}
+
+# Shipped design
+# Release 1.2's whole top on its patched sources in one sign-off run, with
+# coverage and the mutants drawn at the top, where the slice stands. It
+# starts at once because it takes longest.
+mutant_lane() {
+  step mutant "signoff function fpk_top_lp" \
+    signoff run signoff/fpk_top_lp.toml -j "${mutant_threads}" --only lock,design,bench,coverage,mutants \
+    --out build/signoff/ci-top-lp-function
 }
 
 # Layout lane
@@ -113,18 +136,11 @@ layout_lane() {
     signoff run signoff/fpk_top_eco.toml -j "${layout_threads}" --early build/fpk_top_eco/patched/fpk_top.v \
     --out build/signoff/ci-top-eco-early
 
-  # Release 1.2, the shipped design: the slice synthesized from its patched
-  # sources and proved equal to them, the names of the register-file clock
-  # gates that its ECO lays out, and the early constraint check of both
-  # levels on the netlists that this lane synthesized or patched. The ECO
-  # itself, and so the slice's own views, need release 1.0's routed slice,
-  # which CI does not build: the top's early check reads the views of
-  # release 1.0's slice that this lane made at placement.
-  step layout "release 1.2 slice synthesis and equivalence" "${make[@]}" lp-equiv
-  step layout "release 1.2 gate names" "${make[@]}" check-lp-gates
-  step layout "signoff early fpk_slice_lp" \
-    signoff run signoff/fpk_slice_lp.toml -j "${layout_threads}" --early build/fpk_slice_lp/synth/fpk_slice.v \
-    --out build/signoff/ci-slice-lp-early
+  # Release 1.2's top on the netlist of release 1.1 that this lane patched.
+  # The release 1.2 slice's own views come from its routed ECO, which needs
+  # release 1.0's routed slice and is not built in CI, so the check reads
+  # the views of release 1.0's slice that this lane makes from the placed
+  # slice.
   step layout "signoff early fpk_top_lp" \
     signoff run signoff/fpk_top_lp.toml -j "${layout_threads}" -D slice=fpk_slice \
     --early build/fpk_top_eco/patched/fpk_top.v --out build/signoff/ci-top-lp-early
@@ -134,30 +150,24 @@ layout_lane() {
 
   # Pin order page against the pin order files
   step layout "pin order page" "${make[@]}" check-pins
-
-  # Release 1.2's port traces in every bench run against release 1.1's, with
-  # the gate assertions on. They run here because the simulation lane is the
-  # longer one.
-  step layout "release 1.2 port traces and gates" "${make[@]}" trace-compare-lp lp-owner-ram-test
 }
 
-# Sources that both lanes read
+# Sources that every lane reads
 # The patched sources of releases 1.1 and 1.2 are made before the lanes
-# start, because the simulation lane signs them off and the layout lane
-# synthesizes release 1.1's.
+# start, because every lane reads them.
 prepare_lane() {
   step prepare "release 1.1 sources" make eco-sources
   step prepare "release 1.2 sources" make lp-sources check-lp-designs
 }
 
-# A cancelled run stops both lanes
+# A cancelled run stops every lane
 trap 'trap - INT TERM; kill 0' INT TERM
 
 declare -A status
 ("prepare_lane") > "${log}/prepare.log" 2>&1
 status[prepare]=$?
 
-lanes=(function layout)
+lanes=(mutant function layout)
 if [ "${side_by_side}" -eq 1 ]; then
   declare -A pids
   for lane in "${lanes[@]}"; do
