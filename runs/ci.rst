@@ -83,6 +83,12 @@ taken every 10 s over the run.
      - 1,080
      - 1,050
      - 5.2
+   * - 797da59 (documents only since 9297e16)
+     - 3
+     - 23
+     - 1,034
+     - 1,015
+     - 5.4
 
 With two lanes, the simulation lane ran the function checks of release
 1.2's top after those of the slice and release 1.1, 344 s in, and every
@@ -106,8 +112,8 @@ layout lane took the other quarter and ended after 804 s.
 Not checked
 -----------
 
-Only one run of 9297e16 was timed. If its mutant lane were as much slower
-as the ``fpk_top_lp`` checks of 3c7dca4 were than those of 0788b1e (972 s
-against 786 s), it would take about 1,300 s, 100 s over the aim. The early check of
+Two runs of the three lanes were timed. If the mutant lane were as much
+slower as the ``fpk_top_lp`` checks of 3c7dca4 were than those of 0788b1e
+(972 s against 786 s), it would take about 1,300 s, 100 s over the aim. The early check of
 ``fpk_top_lp`` in CI judges the top's constraints against release 1.0's
 slice views and not release 1.2's.
